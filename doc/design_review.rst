@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second reading of the plan added cases 12 to 15.
+Each row gives the failing case, its severity, what was changed, and the test
+or run that covers it. Test runs are the testbench's ``+test=`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``out_tready`` low for one cycle while the lane SRAM address register
+       already holds a later row. An SRAM that keeps its enable re-reads the
+       wrong row, and one whose enable drops returns X.
+     - serious
+     - Every SRAM, line buffers included, has its clock gated by its stage's
+       clock gate during a freeze. No re-read.
+     - ``stall30`` (single- and multi-cycle pulses at every phase, random 30%
+       bursts, bit-exact)
+   * - 2
+     - One prior register for the engine: a run's first beat changes the prior
+       of cells still in flight from the run before.
+     - serious
+     - The prior set is kept with each line buffer, travels with each group,
+       and each lane registers its group's priors one stage ahead of the
+       metric.
+     - ``workload`` (a different set on every wordline), ``backtoback``
+   * - 3
+     - Roles rotate when a segment ends, so the next run's first segment,
+       stored during a flush, replaces the victim in mid-flush.
+     - serious
+     - Roles rotate once a pass, after its last group is read. A segment
+       stored during a flush takes the victim role when the flush ends.
+     - ``backtoback``
+   * - 4
+     - A segment flagged both first and last is never flushed, so the engine
+       never becomes idle and table writes fail.
+     - serious
+     - Such a segment is flushed as soon as it is stored, with bin 0 above and
+       below.
+     - ``single``
+   * - 5
+     - A late above beat delays the cells of the beat before it past the
+       18-cycle limit, because a group straddles two beats.
+     - serious
+     - Partial groups. ``out_tuser`` marks the valid cells and ``out_tlast``
+       the transfer with cell 4095.
+     - ``gaps`` (latency checked for every cell)
+   * - 6
+     - A decoder that raises ``out_tready`` only after ``out_tvalid``
+       deadlocks an engine that advances only on ready.
+     - serious
+     - ``run_q`` takes ``out_tready`` OR "skid empty after this edge".
+     - ``waitvalid``; an assertion in the skid that it never holds three
+   * - 7
+     - ``rst_n`` falls with a beat offered: the synchronously reset
+       ``in_tready`` completes one more transfer, and flops behind a closed
+       clock gate miss the reset.
+     - serious
+     - Handshake outputs gated by the asynchronously asserting reset; clock
+       gate enables forced on during reset.
+     - ``corereset``, ``fabricreset``
+   * - 8
+     - The 33.5 um gap between a lane's SRAMs cannot hold the adders and
+       minimum trees next to two pin channels.
+     - serious
+     - Adders, minimum trees and LLR go in the band below the SRAMs.
+     - first placement: region utilization, congestion map and legality in
+       runs/
+   * - 9
+     - Three line buffers with pin channels do not fit a 75 um hub.
+     - moderate
+     - The hub is about 85 um wide.
+     - floorplan check script on the placed design
+   * - 10
+     - A bound of 3.19 Gcell/s cannot be met by three lanes at 1.0625 GHz.
+     - moderate
+     - The bound is 3.185, measured from the first to the last output
+       transfer of a run of at least twelve wordlines.
+     - ``workload`` (``throughput_gcells``)
+   * - 11
+     - ``in_tready`` falling with fewer than two free slots halves the store
+       rate of a first segment.
+     - minor
+     - ``in_tready`` falls only when no slot would be free.
+     - ``workload`` (store rate of the first segment)
+   * - 12
+     - An AHB address phase in the first cycle after ``hresetn`` rises is
+       accepted by the bus while the slave is still in reset, and the access
+       ends OKAY without taking effect.
+     - serious
+     - Such an address phase is recorded by a flop that only the raw
+       ``hresetn`` resets, and the access ends with ERROR.
+     - ``fabricreset`` (``hready`` driven by the bus, not tied to
+       ``hreadyout``)
+   * - 13
+     - After a core reset in mid-segment the engine counts the next beat as
+       beat 0, and every later segment is misaligned.
+     - serious
+     - ``in_tuser[0]`` only on a run's first beat; after reset or a framing
+       error the engine discards beats until it sees one.
+     - ``corereset``, ``malformed``
+   * - 14
+     - A likelihood-table read while the engine runs collides with the lane's
+       single-port SRAM.
+     - serious
+     - Such a read gets ERROR and does not touch the SRAM.
+     - ``busy``
+   * - 15
+     - What clearing enable in mid-run does is undefined, and one reading
+       never reaches idle.
+     - moderate
+     - Enable gates only the start of a run. An open or stored run finishes,
+       flush included.
+     - ``busy``

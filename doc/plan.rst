@@ -1,0 +1,327 @@
+Cancan-SDE design plan
+======================
+
+Cancan-SDE turns re-sensed TLC wordlines into page LLRs for the LDPC decoder.
+Each cell arrives as a 4-bit soft bin. For every victim cell the engine looks
+at five bins: its own, its left and right neighbors on the same wordline, and
+the cells above and below it on the neighboring wordlines. Two wordlines sit in
+line buffers while the one above streams in, so every cell crosses the flash
+interface once.
+
+The block is one flat ASAP7 hard macro, ``cancan_sde``, closed at 941 ps
+(1.0625 GHz) at SS, 0.63 V, 100 C. It holds three lanes, nine SRAM macros and a
+shared hub. There is no hardened partition: at about 50,000 cells a flat run
+fits the machine, and one level keeps the stall and broadcast nets inside one
+timing run.
+
+What is seen at the ports and registers is specified in the interface
+document (Cancan-SDE interface). This plan explains how the block meets it.
+
+Data flow
+---------
+
+A segment is 4,096 cells, 256 beats of 16 cells, which is exactly one
+256x64 line buffer. Segments of one bitline range arrive wordline by wordline.
+Three line buffers rotate through three roles:
+
+- the write buffer takes the wordline that streams in (the above neighbor),
+- the victim buffer holds the wordline being decoded,
+- the below buffer holds the wordline under it.
+
+Segment *n* of the stream always lands in buffer ``n mod 3``, so the rotation
+is a counter and the roles follow from it. The roles move on once a pass,
+after the pass's last group has been read out. Each buffer also keeps its
+segment's prior set and first/last flags, written from beat 0.
+
+A pass decodes one victim wordline. The first segment of a run is only stored.
+Each following segment is the above neighbor of the one before, which is
+decoded while it streams in. After the segment flagged last has been used as
+the above neighbor, a flush pass decodes it with bin 0 above. A run of one
+wordline is flushed as soon as it is stored. The next run's first segment can
+stream into the free buffer during a flush and takes the victim role when the
+flush ends.
+
+The gather turns 16-cell beats into groups of three cells, one per lane, in
+bitline order. For each cell it collects the victim bin, the left and right
+victim bins, and the above and below bins. It reads the victim buffer one beat
+ahead so that the right neighbor of cell 15 is present. Groups cross beat
+boundaries (cells 15, 16 and 17 form one group). When a group needs a cell of
+the next above beat and that beat has not been accepted, the gather issues the
+cells it has as a partial group. Valid cells always sit in the lowest lanes.
+
+Each lane decodes one cell a cycle.
+
+1. Lane front, at the hub next to the tables: the bitline class from the
+   (left, right) pair, four upper and four lower class penalties from the above
+   and below bins, and the likelihood row ``4 * victim bin + class``.
+2. Likelihood read: two 64x256 SRAMs a lane, ``lo`` with states 0 to 3 and
+   ``hi`` with states 4 to 7, 128 four-bit penalties a row.
+3. Metric: ``P[s][u][l] + Nu[u] + Nl[l] + prior[s]`` saturated at 63, for all
+   128 entries. The lane registers the eight priors of its cell's set one stage
+   ahead, so cells of two victims with different sets can be in flight at once.
+4. Minimum over the 16 (u, l) pairs for each state, each half beside its SRAM.
+5. LLR for each page bit through the fixed Gray map, saturated to plus or
+   minus 7.
+
+The lane pipeline is six edges long: the transport register (which also
+takes the eight priors of the cell's set out of the prior table), the SRAM
+read, in parallel with a register of ``Nu[u] + Nl[l] + prior[s]`` saturated at
+63 for every entry, the metric add, two minimum stages (16 to 4, then 4 to 1)
+and the LLR register. Because saturation at 63 is monotonic, the minimum of saturated sums equals
+the saturated sum of the minimum. The lane may therefore add the part that
+does not come from the SRAM in the cycle of the SRAM read; the result is the
+same bit for bit.
+
+Pipeline and latency
+--------------------
+
+The limit is 18 cycles from the edge that accepts an above beat to the first
+cycle in which its victim cells' LLRs are valid at ``out_*``, with
+``out_tready`` high. A beat's 16 cells pass the lanes in up to six groups, so
+the beat's last cell sets the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register
+     - 1
+   * - wait in the gather for the beat's last group
+     - 5
+   * - gather register and lane-front register
+     - 2
+   * - transport from the hub into the lane (wire, registered in the lane)
+     - 1
+   * - SRAM read
+     - 1
+   * - metric add
+     - 1
+   * - minimum, 16 to 1
+     - 2
+   * - LLR
+     - 1
+   * - output skid register
+     - 1
+   * - total
+     - 15
+
+The gather reads the above bins straight from the two slots of the input
+register, so the input-register cycle and the gather-register cycle overlap
+and the RTL's budget is 14 cycles: a beat's first cell is valid at
+``out_*`` 9 cycles after the beat is accepted and its last cell 14 cycles
+after. Four cycles are left for fixes found in layout. The engine paces
+``in_tready`` so that an above beat is not accepted earlier than the gather
+needs it; otherwise the wait grows past the budget.
+
+With the flash side always valid and ``out_tready`` high, a segment takes 1,366
+groups (4,096 = 3 x 1,365 + 1), and passes follow each other without a gap:
+3.187 Gcell/s at 941 ps. The testbench measures it from the first to the last
+output transfer of a run of at least twelve wordlines. The specification's
+bound is 3.185 Gcell/s, the least value that reads 3.19 at the stated
+precision, since three lanes at 1.0625 GHz give 3.1875 at most. One idle cycle
+at every pass boundary would give 3.184, so passes must abut exactly.
+
+Stall
+-----
+
+``out_tready`` is captured in one flop beside its pin, ``run_q``, which takes
+``out_tready`` OR "the skid will be empty after this edge". The pipeline moves
+on an edge only when ``run_q`` was 1 during the cycle before it. When
+``out_tready`` falls, at most one more result enters the two-entry skid, and
+then the pipeline is frozen. The empty term keeps a decoder that waits for
+``out_tvalid`` before raising ``out_tready`` from deadlocking the engine.
+
+``run_q`` drives, within one cycle, the enable of every stage's clock gate,
+the SRAM clock gates, the line-buffer pointers and the gather state. It is the
+longest net of the design and reaches both ends of the strip, about 200 um
+each way. It stays one register with a buffer tree. There is no multicycle
+path on it and no copy further down, because every extra flop would cost
+another skid entry.
+
+During a freeze each SRAM, line buffers included, has its clock gated, so its
+read data keeps the last row read. Re-reading is not used, because the
+address register has already moved on. Read data is never assumed to hold
+after an enabled-off edge: the macros' own models return X then, and so do
+ours.
+
+``in_tready`` is registered. A beat can therefore be accepted in the first
+frozen cycle, so the input register holds two beats, and ``in_tready`` falls
+only when no slot would be free for such a beat. A store-only segment streams
+at one beat a cycle.
+
+Stall net budget at SS (estimate before layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - ``run_q`` clock to output
+     - 60
+   * - buffer tree over 200 um of strip and 80 um of height
+     - 250
+   * - clock-gate enable setup
+     - 50
+   * - setup uncertainty
+     - 28
+   * - 5% late derate on the above
+     - 20
+   * - total against 941
+     - 408
+
+The broadcast nets (neighbor and bitline tables to the three lane fronts at
+the hub, and the prior table to every lane) change only while the engine is
+idle, but they are timed as single-cycle paths like any other. No multicycle
+exception covers them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 5 ns
+   * - ``hclk``
+     - ``hclk``
+     - 2 ns
+     - 5 ns
+
+``hclk`` comes from the same PLL as ``clk``, but its phase at the flops is
+unbounded, so the two are asynchronous. The only crossings are the AHB
+request and acknowledge of the four-phase handshake, the reset state of the
+core seen on ``hclk``, and the address, data and response held stable behind
+the handshake. Synchronizers, reset synchronizers and clock gates are wrapper
+modules around kit cells.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. Control flops take the synchronized reset on
+an edge, so ``in_tready``, ``out_tvalid`` and ``hreadyout`` are also gated by
+the synchronizer's output, which asserts at once. Every clock-gate enable is
+forced on during reset.
+
+An AHB address phase can be accepted by the bus in the first cycle after
+``hresetn`` rises, while the slave's synchronized reset is still asserted.
+The slave records such an address phase in a flop that only the raw
+``hresetn`` resets (AHB releases it synchronously to ``hclk``), holds
+``hreadyout`` low, and ends that access with ERROR once it has left reset.
+
+Two kinds of clock gate are not forced on during reset, because the flops behind
+them have no reset and must keep their contents: the gates of the
+configuration tables, and the likelihood SRAMs' clock gates, whose enables are instead
+masked by the reset so that a reset never clocks a macro.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz,
+clock gates are open and the reset synchronizers are bypassed. Scan is mux-D
+with the kit's SDFH flops, which have no asynchronous reset, so datapath flops
+have no reset and control flops use the synchronized reset. Chains 0 to 6
+hold ``clk`` flops and chain 7 holds ``hclk`` flops.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size
+     - place
+   * - three line buffers
+     - ``fakeram_256x64``
+     - 16.72 x 42.0 um
+     - hub, north edge
+   * - ``lo`` and ``hi`` in every lane
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8 um
+     - the lane's own column, north edge
+
+Both macros have their pins on the west edge only, on M4, and a typical
+Liberty view only (218 ps clock to output, 50 ps setup and hold). Sign-off
+derates them by 10%, and every figure that depends on them is an estimate.
+The project keeps its own behavioral model of each.
+
+Floorplan
+---------
+
+The die is a 5:1 strip, wide from west to east. Its area comes from the first
+synthesis at 54% utilization, counting cells and macros. The plan's first
+estimate was 7,100 um2 of cells and 11,440 um2 of macros, a core of about
+414 x 83 um; the outline used is recorded in runs/ with the synthesis that
+gave it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column, west to east
+     - width
+     - contents
+   * - west
+     - about 20 um
+     - AHB slave, handshake, reset synchronizers, clock and scan pins
+   * - lane 0
+     - about 100 um
+     - ``lo`` SRAM mirrored (pins east), lane logic, ``hi`` SRAM (pins west)
+   * - hub
+     - about 85 um
+     - line buffers at the north edge under the ``in_*`` pins, gather, lane
+       fronts, tables, ``run_q`` and the skid at the south edge under the
+       ``out_*`` pins
+   * - lane 1
+     - about 100 um
+     - as lane 0
+   * - lane 2
+     - about 100 um
+     - as lane 0
+
+Sizes and margins:
+
+- Lane column: two SRAMs of 33.25 um leave a 33.5 um gap between their pin
+  edges. It holds the two pin channels, the SRAM input hold buffers, the
+  256-bit staging register and the registers that capture the SRAM rows.
+  The adders, minimum trees, LLR stage and lane output register, about
+  3,600 um2 a lane, fill the 36 um band under the SRAMs.
+- Hub: three line buffers with their pin edges facing channels need
+  3 x 16.72 + 2 x 15 = 80.2 um, so the hub is about 85 um wide. The first and
+  third are mirrored, the second faces the first across a 15 um channel, and
+  the third faces a second 15 um channel to its east.
+- Every SRAM pin edge faces logic across a channel of at least 15 um, for the
+  hold buffers on its inputs.
+- ``out_tready`` and ``run_q`` sit near the middle of the south edge, about
+  200 um from either end.
+
+Power
+-----
+
+Signals route on M1 to M7. M8 and M9 carry power only, as a mesh whose M9
+straps are the block's supply pins. Stripes on the lower layers reach the
+standard-cell rails and the SRAMs' M4 supply pins. Static drop at the
+workload's power is at most 3% per rail, counting each SRAM at 2 mW.
+
+Changes from the first plan
+---------------------------
+
+The following points were left open by the first version of the plan and are
+settled in the interface document.
+
+- ``haddr`` is 13 bits, an 8 KB window. The fabric decodes ``hsel``.
+- ``in_tuser[0]`` may be set only on beat 0 of a run's first segment. While
+  no run is open, after a reset of ``clk`` alone and after a framing error,
+  the engine discards beats until ``in_tuser[0]`` is set. Without this rule a
+  core reset in mid-segment would shift every later segment by the beats
+  already sent, with flags read from the wrong beat.
+- A framing error still ends its segment after 256 beats by the engine's own
+  count and then closes the run, so passes in progress stay consistent.
+- Enable gates only the start of a run. An open run, and a run already
+  stored, finish their passes with enable clear. A reading in which a clear
+  enable froze the input would leave a victim waiting for its above neighbor
+  forever, and the engine would never become idle.
+- A likelihood-table read gets ERROR unless the engine is idle, like a write,
+  because the lane SRAM has one port and the lane uses it every cycle.
