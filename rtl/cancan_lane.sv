@@ -2,8 +2,8 @@
 // Edge 1 registers a cell from the lane front with the priors of its set, and
 // edge 2 reads its likelihood row from the lo and hi SRAMs while the halves
 // register penalty and prior sums. Edge 3 registers the saturated metrics, edges
-// 4 and 5 the minimums and edge 6 the LLRs, so llr_* follow front_* by six
-// edges. A stage moves only on an edge after a cycle with run set, which leaves
+// 4 and 5 the minimums, edge 6 the minimum of each page bit's two state groups
+// and edge 7 the LLRs, so llr_* follow front_* by seven edges. A stage moves only on an edge after a cycle with run set, which leaves
 // a frozen lane, SRAM read data included, as it was.
 module cancan_lane (
   input  logic         clk,
@@ -37,12 +37,14 @@ module cancan_lane (
   logic         metric_valid;
   logic         partial_valid;
   logic         state_valid;
+  logic         group_valid;
   logic         result_valid;
   logic         transport_last;
   logic         read_last;
   logic         metric_last;
   logic         partial_last;
   logic         state_last;
+  logic         group_last;
   logic         result_last;
 
   logic         transport_enable;
@@ -50,6 +52,7 @@ module cancan_lane (
   logic         metric_enable;
   logic         partial_enable;
   logic         state_enable;
+  logic         group_enable;
   logic         result_enable;
 
   logic         control_clk;
@@ -80,7 +83,8 @@ module cancan_lane (
   assign metric_enable = run & read_valid;
   assign partial_enable = run & metric_valid;
   assign state_enable = run & partial_valid;
-  assign result_enable = run & state_valid;
+  assign group_enable = run & state_valid;
+  assign result_enable = run & group_valid;
 
   // Valid and last
   cancan_clock_gate u_control_gate (
@@ -98,6 +102,7 @@ module cancan_lane (
       metric_valid <= 1'b0;
       partial_valid <= 1'b0;
       state_valid <= 1'b0;
+      group_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       transport_valid <= front_valid;
@@ -105,7 +110,8 @@ module cancan_lane (
       metric_valid <= read_valid;
       partial_valid <= metric_valid;
       state_valid <= partial_valid;
-      result_valid <= state_valid;
+      group_valid <= state_valid;
+      result_valid <= group_valid;
     end
   end
 
@@ -115,7 +121,8 @@ module cancan_lane (
     metric_last <= read_last;
     partial_last <= metric_last;
     state_last <= partial_last;
-    result_last <= state_last;
+    group_last <= state_last;
+    result_last <= group_last;
   end
 
   // Transport register, with the set's priors
@@ -203,12 +210,13 @@ module cancan_lane (
 
   // LLR
   cancan_lane_llr u_llr (
-    .clk       (clk),
-    .rst       (rst),
-    .test_en   (test_en),
-    .enable    (result_enable),
-    .state_min (state_min),
-    .llr       (result)
+    .clk           (clk),
+    .rst           (rst),
+    .test_en       (test_en),
+    .group_enable  (group_enable),
+    .result_enable (result_enable),
+    .state_min     (state_min),
+    .llr           (result)
   );
 
   // Outputs, 0 without a valid result

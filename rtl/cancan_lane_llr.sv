@@ -3,7 +3,8 @@ module cancan_lane_llr (
   input  logic        clk,
   input  logic        rst,
   input  logic        test_en,
-  input  logic        enable,
+  input  logic        group_enable,
+  input  logic        result_enable,
   input  logic [47:0] state_min,
   output logic [11:0] llr
 );
@@ -49,7 +50,14 @@ module cancan_lane_llr (
   logic [5:0] middle_zero;
   logic [5:0] upper_one;
   logic [5:0] upper_zero;
-  logic       gated_clk;
+  logic [5:0] lower_one_q;
+  logic [5:0] lower_zero_q;
+  logic [5:0] middle_one_q;
+  logic [5:0] middle_zero_q;
+  logic [5:0] upper_one_q;
+  logic [5:0] upper_zero_q;
+  logic       group_clk;
+  logic       result_clk;
 
   for (genvar index = 0; index < 8; index++) begin : g_state
     assign state[index] = state_min[6*index +: 6];
@@ -63,19 +71,39 @@ module cancan_lane_llr (
   assign upper_one = minimum(state[0], state[1], state[2], state[7]);
   assign upper_zero = minimum(state[3], state[4], state[5], state[6]);
 
-  // Result register
-  cancan_clock_gate u_gate (
+  // Group minimums register
+  // The group minimums and the subtraction with saturation missed the clock
+  // in one stage at placement, so they take one edge each.
+  cancan_clock_gate u_group_gate (
     .clk     (clk),
-    .en      (enable),
+    .en      (group_enable),
     .rst     (rst),
     .test_en (test_en),
-    .gclk    (gated_clk)
+    .gclk    (group_clk)
   );
 
-  always_ff @(posedge gated_clk) begin
-    llr[11:8] <= saturate(upper_one, upper_zero);
-    llr[7:4] <= saturate(middle_one, middle_zero);
-    llr[3:0] <= saturate(lower_one, lower_zero);
+  always_ff @(posedge group_clk) begin
+    lower_one_q <= lower_one;
+    lower_zero_q <= lower_zero;
+    middle_one_q <= middle_one;
+    middle_zero_q <= middle_zero;
+    upper_one_q <= upper_one;
+    upper_zero_q <= upper_zero;
+  end
+
+  // Result register
+  cancan_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (result_enable),
+    .rst     (rst),
+    .test_en (test_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    llr[11:8] <= saturate(upper_one_q, upper_zero_q);
+    llr[7:4] <= saturate(middle_one_q, middle_zero_q);
+    llr[3:0] <= saturate(lower_one_q, lower_zero_q);
   end
 
 endmodule
