@@ -58,7 +58,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stall30"
+      "+test=stall30",
+      "+test=gaps",
+      "+test=waitvalid",
+      "+test=single",
+      "+test=backtoback",
+      "+test=corereset",
+      "+test=fabricreset",
+      "+test=malformed",
+      "+test=busy",
+      "+test=tables"
     ]
   },
   "spec": "doc/interface.rst",
