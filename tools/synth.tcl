@@ -24,7 +24,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top cancan_sde $::env(RTL_FILES)
+# Lane count: the RTL's default of three, unless LANES is set (2 or 3)
+set parameters {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    lappend parameters -parameter LANES=$::env(LANES)
+}
+read_rtl -top cancan_sde {*}$parameters $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Clock gates
