@@ -63,11 +63,12 @@ Each lane decodes one cell a cycle.
 5. LLR for each page bit through the fixed Gray map, saturated to plus or
    minus 7.
 
-The lane pipeline is six edges long: the transport register (which also
+The lane pipeline is seven edges long: the transport register (which also
 takes the eight priors of the cell's set out of the prior table), the SRAM
 read, in parallel with a register of ``Nu[u] + Nl[l] + prior[s]`` saturated at
-63 for every entry, the metric add, two minimum stages (16 to 4, then 4 to 1)
-and the LLR register. Because saturation at 63 is monotonic, the minimum of saturated sums equals
+63 for every entry, the metric add, two minimum stages (16 to 4, then 4 to 1),
+the minimum of each page bit's two state groups, and the LLR register, which
+subtracts and saturates. Because saturation at 63 is monotonic, the minimum of saturated sums equals
 the saturated sum of the minimum. The lane may therefore add the part that
 does not come from the SRAM in the cycle of the SRAM read; the result is the
 same bit for bit.
@@ -99,18 +100,20 @@ the beat's last cell sets the figure.
      - 1
    * - minimum, 16 to 1
      - 2
-   * - LLR
-     - 1
+   * - LLR (group minimums, then subtraction and saturation)
+     - 2
    * - output skid register
      - 1
    * - total
-     - 15
+     - 16
 
 The gather reads the above bins straight from the two slots of the input
 register, so the input-register cycle and the gather-register cycle overlap
-and the RTL's budget is 14 cycles: a beat's first cell is valid at
-``out_*`` 9 cycles after the beat is accepted and its last cell 14 cycles
-after. Four cycles are left for fixes found in layout. The engine paces
+and the RTL's budget is 15 cycles: a beat's first cell is valid at
+``out_*`` 10 cycles after the beat is accepted and its last cell 15 cycles
+after. The second LLR cycle was added after the first placement, where the
+LLR stage was the worst path at SS. Three cycles are left for fixes found in
+layout. The engine paces
 ``in_tready`` so that an above beat is not accepted earlier than the gather
 needs it; otherwise the wait grows past the budget.
 
@@ -252,10 +255,19 @@ Floorplan
 ---------
 
 The die is a 5:1 strip, wide from west to east. Its area comes from the first
-synthesis at 54% utilization, counting cells and macros. The plan's first
-estimate was 7,100 um2 of cells and 11,440 um2 of macros, a core of about
-414 x 83 um; the outline used is recorded in runs/ with the synthesis that
-gave it.
+synthesis at 54% utilization, counting cells and macros. The first estimate
+was 7,100 um2 of cells and 11,440 um2 of macros, a core of about 414 x 83 um.
+The first synthesis (run 001) gave 5,575 um2 of cells and 11,443 um2 of
+macros, so the core is
+
+.. code-block:: text
+
+    (5,575.4 + 11,443.3) / 0.54 = 31,516 um2
+    height = sqrt(31,516 / 5) = 79.39 um, rounded up to 295 rows = 79.65 um
+    width  = 5 x 79.65 = 398.25 um
+
+with a 1.08 um margin to the die (400.41 x 81.81 um). ``scripts/outline.py``
+computes it, and ``flow/outline.mk`` keeps the result.
 
 .. list-table::
    :header-rows: 1
@@ -281,17 +293,21 @@ gave it.
      - about 100 um
      - as lane 0
 
-Sizes and margins:
+Sizes and margins at this outline: the west column is 20 um and the hub
+85 um, so each lane column is (398.25 - 105) / 3 = 97.75 um.
 
-- Lane column: two SRAMs of 33.25 um leave a 33.5 um gap between their pin
+- Lane column: two SRAMs of 33.25 um leave a 31.25 um gap between their pin
   edges. It holds the two pin channels, the SRAM input hold buffers, the
   256-bit staging register and the registers that capture the SRAM rows.
   The adders, minimum trees, LLR stage and lane output register, about
   3,600 um2 a lane, fill the 36 um band under the SRAMs.
 - Hub: three line buffers with their pin edges facing channels need
-  3 x 16.72 + 2 x 15 = 80.2 um, so the hub is about 85 um wide. The first and
-  third are mirrored, the second faces the first across a 15 um channel, and
-  the third faces a second 15 um channel to its east.
+  3 x 16.72 + 2 x 15 = 80.2 um, so the hub is 85 um wide and each of its two
+  channels is (85 - 3 x 16.72) / 2 = 17.42 um. The first and third buffers
+  are mirrored, the second faces the first across one channel, and the third
+  faces the second channel to its east.
+- Rows: the SRAMs are 46.8 and 42.0 um tall in a 79.65 um core, so the band
+  below a lane's SRAMs is about 32.8 um (121 rows).
 - Every SRAM pin edge faces logic across a channel of at least 15 um, for the
   hold buffers on its inputs.
 - ``out_tready`` and ``run_q`` sit near the middle of the south edge, about

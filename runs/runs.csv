@@ -2,3 +2,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 001-first-synthesis,synthesis,-51,,,,,17019,39005
 002-first-placement,placement,48.6,0,12.2,,,18362,50787
 003-shared-ties,placement,41.2,0,12.5,11,,17940,42130
+004-lane-count,synthesis LANES=2,,,,,,12184,28124
+004-lane-count,synthesis LANES=3,,,,,,16785,39266
