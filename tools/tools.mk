@@ -49,10 +49,19 @@ stall_slack_run = ODB_FILE=$(1) SDC_FILE=$(RESULTS)/3_place.sdc \
   RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(REPORTS)/stall_slack.txt \
   $(LAYPNR) -no_init -exit scripts/stall_slack.tcl
 
+# Routed ECO in a session of the router
+eco_run = ROUTED_ODB=$(1) ECO_ODB=$(2) SDC_FILE=$(FUNC_SDC) SCAN_FREE=1 \
+  SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" \
+  RC_FILE=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  ROUTE_TCL=flow/route.tcl REPORTS_DIR=$(REPORTS) \
+  $(LAYPNR) -no_init -threads $(THREADS) -exit flow/eco.tcl
+
 # Equivalence
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below. The netlist
-# after global placement carries the scan flops, so scan_en is held at 0.
+# after global placement carries the stitched scan chains, so scan_en and
+# scan_mode are held at 0, which also leaves the scan outputs low as in the
+# RTL.
 EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
 define equivalence_run
 rm -rf $(EQ_DIR)
@@ -73,7 +82,7 @@ printf '%s\n' \
   "golden_x: dont_care" \
   "clock: ['clk', 'hclk']" \
   "control_rule: off" \
-  "constants: {scan_en: 0}" \
+  "constants: {scan_en: 0, scan_mode: 0}" \
   "ignored_cells: ['TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_SL']" \
   "hints: ['$(realpath $(SYNTH_DIR))/stages']" \
   "threads: $(THREADS)" \
