@@ -44,9 +44,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 pnr_script = $(LAYPNR) -no_init -exit $(1)
 
 # Own timing scripts in the router
-stall_slack_run = ODB_FILE=$(1) SDC_FILE=$(RESULTS)/3_place.sdc \
+stall_slack_run = ODB_FILE=$(1) SDC_FILE=$(or $(2),$(RESULTS)/3_place.sdc) \
   SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" \
-  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(REPORTS)/stall_slack.txt \
+  RC_FILE=$(PLATFORM_DIR)/setRC.tcl REPORT=$(or $(3),$(REPORTS)/stall_slack.txt) \
   $(LAYPNR) -no_init -exit scripts/stall_slack.tcl
 
 # Routed ECO in a session of the router
