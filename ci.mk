@@ -1,0 +1,16 @@
+# Checks that every landing must pass: the README's test command runs them
+
+SIGNOFF_CONFIG := signoff/cancan_sde.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: test test-bench test-early
+
+test: test-bench place equivalence check-floorplan check-floorplan-bad stall-slack stall-slack-bad test-early
+
+# Bench, coverage and mutants on the RTL
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff_ci
+
+# Constraints and taps on the placed layout
+test-early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff_early
