@@ -41,10 +41,27 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
+# The scan chains are stitched after the first global placement, before the
+# pins are placed.
 export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Clock tree
+# Repair after the tree runs in the POST hook, once the SDC has been read
+# again with the tree in place.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CANCAN_SDC_FILE = $(PROJECT_DIR)/constraints/cancan_sde_func.sdc
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -189,6 +189,130 @@ foreach net [dict keys $enable_nets] {
 }
 check [expr {$tree_ok && [dict size $enable_nets] > 1}] "scan_en reaches the SE pins through a buffer tree of [dict size $enable_nets] nets"
 
+# Chains
+# Each chain is traced back from scan_out[N] to scan_in[N] through the
+# scan_mode gate at its end, QN and SI, and the buffers and inverters that
+# repair put on its links.
+# Chains 0 to 6 hold clk flops, chain 7 hclk flops, and no chain ends on a
+# synchronizer's first stage.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Repair may swap the pins of the scan_mode gate at a chain's end.
+proc from_port {net port} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set input [lindex [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} ? $iterm : [continue]}
+        }] 0]
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set on_chains 0
+set chain_faults {}
+for {set index 0} {$index < 8} {incr index} {
+    set net [[$block findBTerm scan_out\[$index\]] getNet]
+    set in_name "scan_in\[$index\]"
+    set flops {}
+    while {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $in_name] < 0} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend flops $driver
+            set net [[$driver findITerm SI] getNet]
+        } elseif {[string match AND2* $master]} {
+            set net [[$driver findITerm A] getNet]
+            if {[from_port $net scan_mode]} {
+                set net [[$driver findITerm B] getNet]
+            }
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    if {$net eq "NULL" || [lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $in_name] < 0} {
+        lappend chain_faults "chain $index does not reach back to $in_name"
+    }
+    foreach inst $flops {
+        if {[clock_domain $inst] ne [expr {$index < 7 ? "clk" : "hclk"}]} {
+            lappend chain_faults "[$inst getName] in chain $index"
+        }
+    }
+    if {[llength $flops] && [string match *sync.u_first [[lindex $flops 0] getName]]} {
+        lappend chain_faults "chain $index ends on [[lindex $flops 0] getName]"
+    }
+    incr on_chains [llength $flops]
+}
+check [expr {$on_chains == $scan && [llength $chain_faults] == 0}] "8 chains hold $on_chains of $scan scan flops ([llength $chain_faults] faults: [lrange $chain_faults 0 2])"
+
+# Macro legality
+# Each macro lies inside the die, on the manufacturing grid, and clear of
+# every other macro.
+set grid [expr {max(1, [[[ord::get_db] getTech] getManufacturingGrid])}]
+set illegal {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+    set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+    if {!$inside || !$on_grid} { lappend illegal [$inst getName] }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set next [$other getBBox]
+        if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+            lappend illegal [$inst getName]
+        }
+    }
+}
+check [expr {[llength $illegal] == 0}] "macros inside the die, on the grid and apart ([llength $illegal] not: [lrange [lsort -unique $illegal] 0 3])"
+
+# Supplies
+# Every supply pin of every instance, macros included, is on a supply net.
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+check [expr {[llength $unconnected] == 0}] "supply pins on a supply net ([llength $unconnected] not: [lrange $unconnected 0 3])"
+
+# Threshold flavors
+# At most 32% of the standard cells are SLVT; fill and taps are left out.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $name] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+check [expr {$cells > 0 && $share <= 32.0}] [format "SLVT %.1f%% of %d cells (32%% at most)" $share $cells]
+
 # Layers
 check [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "signal routing up to [setting MAX_ROUTING_LAYER] (M7)"
 set supply_layers {}

@@ -1,0 +1,92 @@
+# After the tree builder: SRAM clocks, port budgets and repair
+
+set block [ord::get_db_block]
+set core_box [$block getCoreArea]
+
+# Port budgets
+# The SDC read again with the tree in place counts port delays from the
+# registers' mean clock arrival.
+set ::clock_tree_built 1
+source $::env(CANCAN_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# SRAM clocks
+# Each SRAM gate first hangs on the tap of its quarter, which tells the delay
+# of the gate itself. It then moves to the net of the tree whose arrival puts
+# the SRAM 10 ps ahead of the earliest register, but never over 70 ps ahead
+# of the latest, or stays on the tap if that is later. Only nets reached from
+# the taps through buffers qualify: behind an inverter the edge is the other
+# one, and behind a gate the enable is another one.
+set quarter [expr {[$core_box dx] / 4}]
+proc tap_net {name} {
+    [[[ord::get_db_block] findInst $name] findITerm Y] getNet
+}
+foreach name $::sram_gates {
+    set inst [$block findInst $name]
+    set index [expr {min(3, max(0, ([lindex [$inst getLocation] 0] - [$core_box xMin]) / $quarter))}]
+    [$inst findITerm CLK] connect [tap_net [lindex $::clock_taps $index]]
+}
+estimate_parasitics -placement
+
+proc arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+set register_first 1e9
+set register_last 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} continue
+    set register_first [expr {min($register_first, [get_property $pin arrival_max_rise])}]
+    set register_last [expr {max($register_last, [get_property $pin arrival_max_rise])}]
+}
+set target [expr {max($register_first - 10.0, $register_last - 70.0)}]
+
+set candidates {}
+set nets [lmap name $::clock_taps { tap_net $name }]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            lappend candidates [list $net [arrival [$driver getName]/Y] [$driver getLocation]]
+        } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+
+foreach name $::sram_gates {
+    set inst [$block findInst $name]
+    set macro_pin [lindex [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+    }] 0]
+    set tap_arrival [arrival $name/CLK]
+    set gate_delay [expr {[arrival $macro_pin] - $tap_arrival}]
+    lassign [$inst getLocation] gate_x gate_y
+
+    set best [[$inst findITerm CLK] getNet]
+    set best_arrival $tap_arrival
+    foreach candidate $candidates {
+        lassign $candidate net net_arrival location
+        lassign $location x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > [ord::microns_to_dbu 60]} continue
+        if {$net_arrival + $gate_delay < $target} continue
+        if {$best_arrival + $gate_delay < $target || $net_arrival < $best_arrival} {
+            set best $net
+            set best_arrival $net_arrival
+        }
+    }
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $best
+    puts [format "SRAM clock: %s on %s, about %.0f ps (registers %.0f to %.0f ps)" \
+        $macro_pin [$best getName] [expr {$best_arrival + $gate_delay}] $register_first $register_last]
+}
+estimate_parasitics -placement
+
+# Repair
+# Hold repair puts its buffers beside the pins that need them, so those in
+# front of the SRAM inputs stand in the pin channels.
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clock clk
