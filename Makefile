@@ -26,7 +26,7 @@ CTS_INPUTS := flow/config.mk flow/cts.tcl flow/cts_finish.tcl
 GRT_INPUTS := flow/config.mk flow/route.tcl
 ECO_INPUTS := flow/eco.tcl flow/route.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place cts grt route eco final skew timing views equivalence equivalence-final outline stall-slack stall-slack-bad check-floorplan check-floorplan-bad picture FORCE
+.PHONY: synth floorplan place cts grt route eco final skew timing views equivalence equivalence-final outline stall-slack stall-slack-final stall-slack-bad check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -202,6 +202,12 @@ check-floorplan-bad: $(RESULTS)/3_place.def
 stall-slack: $(RESULTS)/3_place.odb
 	@$(call stall_slack_run,$(RESULTS)/3_place.odb) > $(REPORTS)/stall_slack.log 2>&1 || { tail -5 $(REPORTS)/stall_slack.log; exit 1; }
 	@cat $(REPORTS)/stall_slack.txt
+
+# On the routed layout, with the final report's extraction
+stall-slack-final: $(RESULTS)/6_final.odb
+	@SPEF_FILE=$(RESULTS)/6_final.spef $(call stall_slack_run,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,$(REPORTS)/stall_slack_final.txt) \
+	  > $(REPORTS)/stall_slack_final.log 2>&1 || { tail -5 $(REPORTS)/stall_slack_final.log; exit 1; }
+	@cat $(REPORTS)/stall_slack_final.txt
 
 # The same script on constraints with a multicycle path on run_q must fail.
 STALL_BAD := $(FLOW_DIR)/stall_slack_bad

@@ -18,8 +18,15 @@ foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(RC_FILE)
-estimate_parasitics -placement
+
+# Wires: extracted on a routed layout, estimated on a placed one
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+    read_spef -corner slow $::env(SPEF_FILE)
+    read_spef -corner fast $::env(SPEF_FILE)
+} else {
+    source $::env(RC_FILE)
+    estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT) w]
 proc say {text} {
