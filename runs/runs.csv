@@ -6,3 +6,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004-lane-count,synthesis LANES=3,,,,,,16785,39266
 007-scan-clock-tree-routing,cts,10.9,0,10.0,,,18036,45248
 007-scan-clock-tree-routing,route,31.9,0,10.8,14,0,18390,46680
+010-signoff,signoff,67.0,0,10.4,,0,18409,46682

@@ -10,7 +10,7 @@ clock.
 
 ![routed layout](runs/cancan_sde_routed.png)
 
-The picture is the routed layout of run 007: the nine SRAMs sit along the
+The picture is the routed layout of run 010: the nine SRAMs sit along the
 north edge, three line buffers in the hub and two likelihood SRAMs in each
 lane column, with the clock trunk along the strip below them.
 
@@ -18,25 +18,25 @@ lane column, with the clock trunk along the strip below them.
 
 Status: **signed off.** The whole sign-off run (`signoff run
 signoff/cancan_sde.toml`, both modes, every corner) gives SIGNOFF PASS on the
-routed layout of run 007, from RTL commit a7e5c02; its figures are in
+routed layout of run 010, from RTL commit a7e5c02; its figures are in
 `runs/signoff.csv`. Figures that depend on the SRAMs rest on their
 typical-only views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +42.8 ps at SS, hold +10.4 ps at FF, func; shift +2,411 / +10.4 ps | sign-off, run 007 |
-| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes | sign-off, run 007 |
+| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +67.0 ps at SS, hold +10.4 ps at FF, func; shift +2,384.8 / +10.4 ps | sign-off, run 010 |
+| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes | sign-off, run 010 |
 | throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 | bench `+test=workload` |
 | latency, above beat to LLRs | at most 18 cycles | 15 | bench `+test=workload` |
 | ready low in a bit-exact stall run | at least 30% of cycles | 59.1%, no cell lost or repeated | bench `+test=stall30` |
 | stall and broadcast slack, no multicycle path | at least 0 | +117.2 ps (lane priors), +174.1 ps (`run_q`) at SS, routed; hold +15.1 ps at FF | `make stall-slack-final`, run 009 |
-| skew in the core domain | at most 80 ps | 62.2 ps late, 43.2 ps early at SS; 29.9 ps at FF | `make skew`, run 007 |
-| static IR drop, SRAMs at 2 mW | at most 3% per rail | VDD 0.48%, VSS 0.55% at 42.6 mW | sign-off, run 007 |
-| SLVT share | at most 32% of cells | 3.3% | run 007 |
+| skew in the core domain | at most 80 ps | 64.3 ps late, 44.8 ps early at SS; 31.2 ps at FF | `make skew`, run 010 layout |
+| static IR drop, SRAMs at 2 mW | at most 3% per rail | VDD 0.485%, VSS 0.536% at 42.6 mW | sign-off, run 010 |
+| SLVT share | at most 32% of cells | 3.3% (1,528 of 46,682) | final netlist, run 010 |
 | signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 | sign-off routing, floorplan check |
 | outline | 5:1 at 54% from the first synthesis | 398.25 x 79.65 um core at 53.7% | runs 001, 008 |
-| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 46,680 placed after routing (39,257 synthesized) | runs 004, 007 |
-| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass | sign-off, run 007 |
+| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 46,682 placed after routing (39,257 synthesized) | runs 004, 010 |
+| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass | sign-off, run 010 |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.5% lines, 95.2% branches; 100% and 100% | sign-off |
 
 The design is one flat level with no hardened partition, so flat timing
