@@ -14,3 +14,12 @@ test-bench:
 # Constraints and taps on the placed layout
 test-early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff_early
+
+# Sign-off: every stage from a clean checkout to GDS and views, the ECO stage
+# included, then the sign-off command and the own checks of what it does not
+# measure
+.PHONY: signoff
+
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
+	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew xcheck scan-shift equivalence-final

@@ -72,7 +72,7 @@ which is the project's sign-off.
 | `make check-floorplan` | placed design and settings against the floorplan and scan targets |
 | `make xcheck`, `make scan-shift` | four-state reset check, and a pattern through every scan chain of the final netlist |
 | `make equivalence`, `make equivalence-final` | placed and routed netlists against the RTL |
-| `signoff run signoff/cancan_sde.toml` | the whole sign-off |
+| `make signoff` | every stage to GDS and views, the whole sign-off (`signoff run signoff/cancan_sde.toml`), then the own checks of what it does not measure |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
 inputs changes.
