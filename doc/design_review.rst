@@ -73,8 +73,9 @@ or run that covers it. Test runs are the testbench's ``+test=`` runs.
        minimum trees next to two pin channels.
      - serious
      - Adders, minimum trees and LLR go in the band below the SRAMs.
-     - first placement: region utilization, congestion map and legality in
-       runs/
+     - first placement record (congestion map, legal placement, worst
+       paths), and the floorplan check (lane gap and no cell in a macro
+       halo)
    * - 9
      - Three line buffers with pin channels do not fit a 75 um hub.
      - moderate

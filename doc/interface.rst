@@ -303,7 +303,9 @@ which the victim's cells are decoded, about one beat in 5.3 cycles.
 - A run of one wordline is decoded in a flush pass as soon as it is stored,
   with no wordline above or below.
 - The first segment of the next run may stream in during a flush pass, at up
-  to one beat a cycle. Its own pass starts when the flush pass ends.
+  to one beat a cycle. Its own pass starts when the flush pass ends. After a
+  run of one wordline the next first segment is taken only once that run's
+  flush pass has ended, up to one pass later.
 
 The engine is idle when the enable bit is clear and no wordline is held, being
 decoded or in the output path. Enable gates only the start of a run. While it
@@ -337,8 +339,9 @@ Malformed input
 A run is open from beat 0 of its first segment to the last beat of the
 segment that closes it. While no run is open, which includes the time after a
 reset of ``clk``'s domain and after a framing error, the engine discards beats
-(``in_tready`` is 1 while enable is set) until a beat arrives with
-``in_tuser[0]`` set. That beat is beat 0 of the first segment of a new run.
+until a beat arrives with ``in_tuser[0]`` set. ``in_tready`` is then 1 while
+enable is set and the input register has a free slot, so it can fall for a
+few cycles while a new run's first beats wait for a buffer. That beat is beat 0 of the first segment of a new run.
 Discarded beats set no error bit.
 
 Registers

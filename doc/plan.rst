@@ -173,6 +173,10 @@ Stall net budget at SS (estimate before layout):
    * - total against 941
      - 408
 
+On the routed layout the stall net keeps 174 ps of setup slack at SS, its
+worst end being the clock-gate enable of lane 0's SRAM read stage at the far
+west of the strip (run 009).
+
 The broadcast nets (neighbor and bitline tables to the three lane fronts at
 the hub, and the prior table to every lane) change only while the engine is
 idle, but they are timed as single-cycle paths like any other. No multicycle
