@@ -77,3 +77,9 @@ max = 18
 [[goal]]
 figure = "bench_ready_low_pct"
 min = 30
+
+# outline, fixed at RTL freeze: 5:1 at 54% utilization from the first synthesis
+# (die 400.41 x 81.81 um)
+[[goal]]
+figure = "die_area_um2"
+max = 32760
