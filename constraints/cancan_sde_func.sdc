@@ -12,9 +12,12 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # Scan
 if {[info exists ::env(SCAN_FREE)] && $::env(SCAN_FREE)} {
     # The flow leaves both scan controls free, so that this file also times
-    # the shift paths and repair fixes their hold. scan_mode is static in
-    # every mode, so its own paths need no timing.
-    set_false_path -from [get_ports scan_mode]
+    # the shift paths and repair fixes their hold. Both controls are held
+    # constant in every sign-off mode (scan_en at 0 in func and at 1 in
+    # shift, scan_mode likewise), so their own paths are timed in none and
+    # are left out here too, to keep the flow from repairing paths that no
+    # mode has.
+    set_false_path -from [get_ports {scan_en scan_mode}]
 } else {
     # scan_en low selects the functional data input of every scan flop and
     # leaves each clock gate to its own enable
