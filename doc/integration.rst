@@ -1,0 +1,522 @@
+Cancan-SDE integration notes
+============================
+
+``cancan_sde`` is one flat ASAP7 hard macro, and the controller's top places
+it eight times, one instance for each pair of flash channels. Soft bins from
+the flash read path enter on the north edge, LLRs leave for the LDPC decoder
+on the south edge, and the AHB-Lite fabric, clocks, resets and scan enter on
+the west edge. The core runs on ``clk`` at 941 ps and the table interface on
+``hclk`` at 2 ns.
+
+Every figure here names the run it comes from. They are taken from the
+signed-off layout of run 010. The layout is being rebuilt, so these figures
+will be replaced by those of the final run, and a top that is laid out now
+should read pin positions from the views rather than from this page.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - die
+     - 400.41 x 81.81 um
+     - 001, fixed at RTL freeze
+   * - core
+     - 398.25 x 79.65 um, 1.08 um inside the die on every side
+     - 001, fixed at RTL freeze
+   * - orientation of the views
+     - R0, SRAMs along the north edge
+     - 010
+   * - placed cells, utilization
+     - 46,682, 58.0%
+     - 010
+   * - macros inside
+     - three ``fakeram_256x64`` line buffers and six ``fakeram7_64x256``
+     - 010
+
+The block was built in R0. The top may mirror it, and the pin sides then
+move with it. Every side named below is the R0 side. The columns inside the
+strip are described in the plan (Cancan-SDE design plan, section Floorplan).
+
+Pins
+----
+
+Signal pins sit on the die edge, on M4 along the west edge and on M5 along
+the north and south edges. The pin placer orders them within their span, so
+the order and the spans below change from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - faces
+     - layer
+     - ports
+     - span along the edge
+     - run
+   * - north
+     - flash read path
+     - M5
+     - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``, ``in_tready``
+       (71 pins)
+     - x = 140.35 to 153.02 um, over the line buffers in the hub
+     - 010
+   * - south
+     - LDPC decoder
+     - M5
+     - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``,
+       ``out_tready`` (42 pins)
+     - x = 180.29 to 220.13 um, the middle of the strip
+     - 010
+   * - west
+     - AHB fabric, clock and reset sources, scan
+     - M4
+     - ``h*``, ``clk``, ``rst_n``, ``scan_*`` (116 pins)
+     - y = 0.77 to 80.93 um
+     - 010
+
+The east edge has no pins. ``clk`` sits at y = 22.75 um and ``hclk`` at y = 9.50 um on the west edge
+(run 010). In functional use the top ties ``scan_en`` and ``scan_mode`` to 0.
+``hburst``, ``hprot`` and ``htrans[0]`` are not used inside, and may be tied.
+Port meanings are in the interface (Cancan-SDE interface, section Ports).
+
+Supply pins and the power grid
+------------------------------
+
+The block's grid is a mesh from the M1 and M2 rails up to M9. Its vertical
+M9 straps are the supply pins, VDD and VSS in pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - spacing
+     - pitch
+     - offset from the core edge
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.544 um
+     - 10.8 um
+     - 2.0 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 19.2 um
+     - 3.0 um
+   * - M9 (pins)
+     - vertical
+     - 1.6 um
+     - 1.6 um
+     - 38.4 um
+     - 6.0 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - straps
+     - x of the strap centers, block coordinates
+     - y extent
+     - run
+   * - VSS
+     - 11
+     - 7.08 + 38.4 *k* um, *k* = 0 to 10 (7.08 to 391.08)
+     - 1.071 to 80.739 um
+     - 010
+   * - VDD
+     - 11
+     - 10.28 + 38.4 *k* um, *k* = 0 to 10 (10.28 to 394.28)
+     - 1.071 to 80.739 um
+     - 010
+
+The straps end 1.07 um inside the die, so the top's grid lands on them from
+above. We expect horizontal top straps on the Pad layer across the block,
+with V9 cuts onto every M9 pin. The top should reach all 22 straps, because
+the block's drop figure assumes that every strap is held at the supply.
+No top grid has been tried against these pins yet.
+
+Routing over the block
+----------------------
+
+The block uses M1 to M7 for signals and M8 and M9 for its grid, which also
+has stripes on M1, M2 and M5 to M7. The LEF abstract obstructs every layer from M1 to M9 over the
+whole outline, so the top routes no signal over the block. Top wires go
+around it, and only the Pad layer may cross it. The SRAMs are blocked in the
+abstract like everything else.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period, func
+     - period, shift
+     - setup and hold uncertainty
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 5 ns
+     - 28 ps and 8 ps (func), 60 ps and 8 ps (shift)
+   * - ``hclk``
+     - ``hclk``
+     - 2 ns
+     - 5 ns
+     - 60 ps and 8 ps
+
+``hclk`` comes from the same PLL as ``clk``, but its phase at the flops is
+not bounded, so the block treats the two as asynchronous. Every crossing
+goes through a two-flop synchronizer or is held stable behind the four-phase
+AHB handshake, and is bounded inside the block to one ``clk`` period without
+clock latency. The top therefore needs no phase relation between the two
+and should not balance them against each other.
+
+Insertion delay is measured from the clock pin to every register and SRAM
+clock pin, on the extracted run 010 layout with the constraints' 5% derates.
+The early figure takes the early derate and the late figure the late one.
+The mean is taken midway between early and late over the registers alone,
+which is the reference of the port budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - early arrivals
+     - late arrivals
+     - mean at the registers
+     - skew, early and late
+     - run
+   * - ``clk``
+     - SS
+     - 292.3 to 337.2 ps
+     - 336.4 to 400.8 ps
+     - 334.7 ps
+     - 44.8 ps, 64.3 ps
+     - 010
+   * - ``clk``
+     - FF
+     - 175.3 to 198.3 ps
+     - 201.3 to 232.4 ps
+     - 200.9 ps
+     - 23.1 ps, 31.2 ps
+     - 010
+   * - ``hclk``
+     - SS
+     - 116.1 ps at the earliest
+     - 136.6 ps at the latest
+     - 126.5 ps
+     - 20.5 ps, earliest early against latest late
+     - 010
+   * - ``hclk``
+     - FF
+     - 60.5 ps at the earliest
+     - 71.4 ps at the latest
+     - 66.1 ps
+     - 10.9 ps, earliest early against latest late
+     - 010
+
+The block's skew target on ``clk`` is 80 ps. Sign-off's own skew figure is
+45.9 ps, with 34.4 ps of clock slew (run 010). When the top balances its
+tree, the mean at the registers is the insertion delay to give the ``clk``
+pin, so that the block's registers see the edge with the top's own.
+
+Port budgets
+------------
+
+The block was closed against these budgets, and the top must meet them. Each
+delay counts from the mean clock arrival at the block's registers, not from
+the clock pin. An input delay of 380 ps thus means that the data reaches the
+pin 380 ps after the edge reaches an average register of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+   * - flash read path
+     - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``
+     - ``clk``
+     - 380 ps, 0
+     -
+   * - flash read path
+     - ``in_tready``
+     - ``clk``
+     -
+     - 425 ps, 0
+   * - LDPC decoder
+     - ``out_tready``
+     - ``clk``
+     - 425 ps, 0
+     -
+   * - LDPC decoder
+     - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
+     - ``clk``
+     -
+     - 425 ps, 0
+   * - AHB-Lite
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready``
+     - ``hclk``
+     - 1,000 ps, 0
+     -
+   * - AHB-Lite
+     - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 1,000 ps, 0
+   * - scan, chains 0 to 6
+     - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 380 ps, 0
+     - 425 ps, 0
+   * - scan, chain 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 380 ps, 0
+     - 425 ps, 0
+   * - every port, shift mode
+     - all
+     - ``clk`` or ``hclk`` at 5 ns
+     - 2,000 ps, 0
+     - 2,000 ps, 0
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF. ``rst_n`` and ``hresetn`` have no input delay. Their paths inside the
+block are bounded to one period of the clock that times their end.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - clears
+     - keeps
+   * - ``rst_n``
+     - ``clk``
+     - input register, line-buffer state, pipeline, output skid, CTRL, error
+       bits
+     - tables and likelihood SRAMs
+   * - ``hresetn``
+     - ``hclk``
+     - AHB slave
+     - stream traffic goes on
+
+Both resets are active low, assert asynchronously and are released through
+a two-flop synchronizer in their own domain. The control flops take the
+synchronized reset on a clock edge, so the clock must run while a reset is
+low, for at least two edges. ``in_tready`` and ``out_tvalid`` fall at once
+when ``rst_n`` falls, and ``hreadyout`` is 1 with ``hresp`` 0 while
+``hresetn`` is low.
+
+No order between the two is needed. After ``rst_n`` rises, AHB accesses end
+with ERROR until the core has left reset and the fabric side has seen it, so
+firmware should poll a register until it answers OKAY. The tables are not
+cleared by any reset and are unknown after power-up, so they must be written
+before CTRL.enable is set. The interface gives the details (Cancan-SDE
+interface, sections Resets and Registers).
+
+Scan
+----
+
+Scan is mux-D with the kit's SDFH flops. In shift mode ``scan_en`` and
+``scan_mode`` are 1, both clocks run at 5 ns (200 MHz), every clock gate is
+open and the reset synchronizers are bypassed. Each chain's last flop drives
+its ``scan_out`` through an AND with ``scan_mode``, so every ``scan_out`` is 0
+in functional use.
+
+The lengths below come from a trace of the final run 010 netlist. SDFH has
+only an inverting output, so a chain of odd length delivers its data
+inverted at ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - output inverted
+     - run
+   * - 0
+     - ``clk``
+     - 1,231
+     - yes
+     - 010
+   * - 1
+     - ``clk``
+     - 1,232
+     - no
+     - 010
+   * - 2
+     - ``clk``
+     - 1,232
+     - no
+     - 010
+   * - 3
+     - ``clk``
+     - 1,232
+     - no
+     - 010
+   * - 4
+     - ``clk``
+     - 1,231
+     - yes
+     - 010
+   * - 5
+     - ``clk``
+     - 1,232
+     - no
+     - 010
+   * - 6
+     - ``clk``
+     - 1,231
+     - yes
+     - 010
+   * - 7
+     - ``hclk``
+     - 83
+     - yes
+     - 010
+
+All 8,704 scan flops are in these eight chains. A full load takes 1,232
+shift cycles, 6.16 us at 200 MHz. The eight instances have 64 chains between
+them, and the top decides how they share the tester's pins.
+
+Power and drop
+--------------
+
+Power is the sign-off figure on the workload, in func mode at the typical
+corner, with ``clk`` at 941 ps and each SRAM counted at 2 mW. Drop is static,
+with the block fed at every M9 strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - power, one instance
+     - 42.6 mW (SRAMs 28.5, clock 2.9, leakage 1.2)
+     -
+     - 010
+   * - power, eight instances
+     - 340.8 mW
+     -
+     - 010
+   * - static drop, VDD
+     - 0.485%
+     - 3%
+     - 010
+   * - static drop, VSS
+     - 0.536% (3.75 mV)
+     - 3%
+     - 010
+
+The 3% per rail is one limit for the block and the top together. The
+block's own drop leaves the top at least 2.4% of the supply on each rail,
+from its sources down to the M9 pins of every instance.
+
+Latency
+-------
+
+The decoder's hard-read path relies on the block's latency. From the
+``clk`` edge that accepts an above beat to the first cycle in which the
+LLRs of a victim cell under it are valid at ``out_*``, the block takes at
+most 18 cycles while ``out_tready`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+     - run
+   * - latency, above beat to LLRs
+     - 15 cycles
+     - at most 18 cycles
+     - 010
+   * - throughput, workload of 12 wordlines
+     - 3.1865 Gcell/s
+     - at least 3.185 Gcell/s
+     - 010
+
+The latency holds only while the decoder keeps ``out_tready`` high. Every
+cycle with ``out_tready`` low freezes the pipeline and adds to it. The plan
+breaks the figure down by stage (Cancan-SDE design plan, section Pipeline
+and latency).
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the signed-off database into
+``build/flow/views``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``cancan_sde.gds``
+     - the merged GDS of the final layout
+   * - abstract
+     - ``cancan_sde.lef``
+     - outline, signal pins on M4 and M5, supply pins on M9, obstructions on
+       M1 to M9 over the whole outline
+   * - netlist
+     - ``cancan_sde.v``
+     - the final netlist with the stitched chains
+   * - parasitics
+     - ``cancan_sde.spef``
+     - extracted wires of the final layout
+   * - constraints
+     - ``cancan_sde.sdc``
+     - func mode, with the tree's latencies propagated
+   * - timing model
+     - ``cancan_sde_SS.lib``, ``cancan_sde_FF.lib``
+     - func mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), without the
+       port driving cells
+
+The views hold one SDC, for func mode. For shift mode the top takes the
+block's shift constraints, ``constraints/cancan_sde_shift.sdc``, which hold
+every port budget at 2,000 ps at 5 ns.
+
+Not checked, and estimates
+--------------------------
+
+- The SRAMs have typical-only Liberty views, so every timing and power
+  figure through them is an estimate, even in the SS and FF models.
+- The Liberty models were not compared against the flat timing of the
+  block.
+- No top has yet been routed against the abstract, and no top grid has yet
+  landed on the M9 pins.
+- Drop was judged at the block's pins only. The top's share of the 3% is
+  not known until the top's grid is analyzed.
+- Only scan shift was simulated. Capture, shift at speed and coverage were
+  not.
+- The DRC deck ran on 74 of the die's 369 windows, and the markers of 16
+  rules that stock blocks also break were not judged (run 010).
+- The two reset-assertion crossings are accepted on their written reason and
+  not verified.
+- The hold buffers on the scan links (about 2,300) and in front of the SRAM
+  inputs (1,085) are more than the plan expected.
+- The flow's ECO stage ends at -13.9 ps on ``scan_en`` into the scan-enable
+  pins of ``hclk`` flops at the func period, a path that neither mode has.

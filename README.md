@@ -53,7 +53,7 @@ across a hierarchy does not apply; sign-off's timing is already flat.
 | `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap and stitching, clock tree, routing, ECO |
 | `scripts/` | own checks and helpers: stall and broadcast slack, skew, timing, floorplan check, scan chain trace, outline, views, picture |
 | `signoff/` | sign-off configuration and the specification's locked limits |
-| `doc/` | the plan, the interface specification, the design review |
+| `doc/` | the plan, the interface specification, the design review, the integration notes for the top |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, equivalence and simulation programs; see `tools/README.rst` |
 
