@@ -32,11 +32,12 @@ ECO_INPUTS := flow/eco.tcl flow/route.tcl $(SDC_FILES)
 # Content stamps
 # A stamp lists the hashes of a stage's inputs and is rewritten only when
 # one of them changes, so a rerun skips every stage whose inputs kept their
-# content, whatever their dates.
+# content, whatever their dates. Paths are kept relative to the checkout, so
+# that a copy of the checkout and its build folder counts as up to date.
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(strip $(STAGE_INPUTS))" || { echo "no inputs for stage $*"; exit 1; }
-	@sha256sum $(STAGE_INPUTS) > $@.new
+	@sha256sum $(STAGE_INPUTS) | sed 's| $(CURDIR)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/synth.sha: STAGE_INPUTS = $(RTL_FILES) $(SDC_FILES) $(SYNTH_INPUTS)
