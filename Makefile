@@ -48,6 +48,13 @@ $(STAMPS)/cts.sha: STAGE_INPUTS = $(CTS_INPUTS)
 $(STAMPS)/grt.sha: STAGE_INPUTS = $(GRT_INPUTS)
 $(STAMPS)/eco.sha: STAGE_INPUTS = $(ECO_INPUTS)
 
+# Stages
+# With LAYOUT_AS_BUILT set, no stage has a rule: the checks below then take
+# the layout as it stands and fail on a missing file rather than rebuild it.
+# Sign-off plants its faults in a copy that holds only the files a check
+# reads, so their commands run this way.
+ifndef LAYOUT_AS_BUILT
+
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
@@ -121,6 +128,8 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
+
+endif
 
 # Clock skew and slack of the final layout, each corner in a session of its
 # own, on the final report's extraction
