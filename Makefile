@@ -209,15 +209,24 @@ stall-slack-final: $(RESULTS)/6_final.odb
 	  > $(REPORTS)/stall_slack_final.log 2>&1 || { tail -5 $(REPORTS)/stall_slack_final.log; exit 1; }
 	@cat $(REPORTS)/stall_slack_final.txt
 
-# The same script on constraints with a multicycle path on run_q must fail.
+# The same script must refuse constraints with a multicycle path or a false
+# path from run_q.
 STALL_BAD := $(FLOW_DIR)/stall_slack_bad
 stall-slack-bad: $(RESULTS)/3_place.odb
-	@mkdir -p $(STALL_BAD)
-	@cat $(RESULTS)/3_place.sdc tests/cases/stall_multicycle.sdc > $(STALL_BAD)/constraints.sdc
-	@! $(call stall_slack_run,$(RESULTS)/3_place.odb,$(STALL_BAD)/constraints.sdc,$(STALL_BAD)/stall_slack.txt) > $(STALL_BAD)/stall_slack.log 2>&1
-	@grep -q "the constraints hold multicycle paths" $(STALL_BAD)/stall_slack.log
-	@grep "set_multicycle_path" $(STALL_BAD)/stall_slack.txt
+	@mkdir -p $(STALL_BAD)/multicycle $(STALL_BAD)/false_path
+	@cat $(RESULTS)/3_place.sdc tests/cases/stall_multicycle.sdc > $(STALL_BAD)/multicycle/constraints.sdc
+	@! $(call stall_slack_run,$(RESULTS)/3_place.odb,$(STALL_BAD)/multicycle/constraints.sdc,$(STALL_BAD)/multicycle/stall_slack.txt) \
+	  > $(STALL_BAD)/multicycle/stall_slack.log 2>&1
+	@grep -q "the constraints hold multicycle paths" $(STALL_BAD)/multicycle/stall_slack.log
+	@grep "refused: set_multicycle_path" $(STALL_BAD)/multicycle/stall_slack.txt
 	@echo "stall-slack-bad: the script refuses the multicycle path, as it must"
+	@cat $(RESULTS)/3_place.sdc tests/cases/stall_false_path.sdc > $(STALL_BAD)/false_path/constraints.sdc
+	@! $(call stall_slack_run,$(RESULTS)/3_place.odb,$(STALL_BAD)/false_path/constraints.sdc,$(STALL_BAD)/false_path/stall_slack.txt) \
+	  > $(STALL_BAD)/false_path/stall_slack.log 2>&1
+	@grep -q "the constraints hold exceptions that cover the sources" $(STALL_BAD)/false_path/stall_slack.log
+	@grep "covers 1 source registers.*run_q" $(STALL_BAD)/false_path/stall_slack.txt
+	@grep -E "cone endpoints without a setup or hold check: [1-9]" $(STALL_BAD)/false_path/stall_slack.txt
+	@echo "stall-slack-bad: the script refuses the false path, as it must"
 
 # Equivalence of the netlist after global placement with the RTL
 equivalence: $(RESULTS)/3_place.odb
