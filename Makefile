@@ -26,7 +26,7 @@ CTS_INPUTS := flow/config.mk flow/cts.tcl flow/cts_finish.tcl
 GRT_INPUTS := flow/config.mk flow/route.tcl
 ECO_INPUTS := flow/eco.tcl flow/route.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place cts grt route eco final skew timing views equivalence equivalence-final outline stall-slack stall-slack-final stall-slack-bad check-floorplan check-floorplan-bad picture FORCE
+.PHONY: synth floorplan place cts grt route eco eco-bad final skew timing views equivalence equivalence-final outline stall-slack stall-slack-final stall-slack-bad check-floorplan check-floorplan-bad picture FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -103,14 +103,30 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 
 # ECO
 # The last setup and hold misses are repaired on the routed database, on
-# extracted wires, and the design is routed again. A clean design passes
-# through unchanged.
+# extracted wires, in one round, and only the nets that the repair changed
+# are routed again. A clean design passes through unchanged, and one that
+# still misses after the round stops the flow.
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	$(call eco_run,$<,$@) > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 	@grep "^ECO" $(REPORTS)/eco.log
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
+
+# The same stage under an output budget that no repair can meet must fail.
+ECO_BAD := $(FLOW_DIR)/eco_bad
+eco-bad: private FUNC_SDC = $(ECO_BAD)/constraints.sdc
+eco-bad: private REPORTS = $(ECO_BAD)
+eco-bad: $(RESULTS)/5_3_fillcell.odb
+	@rm -rf $(ECO_BAD)
+	@mkdir -p $(ECO_BAD)
+	@printf '%s\n' "source $(CURDIR)/constraints/cancan_sde_func.sdc" \
+	  "set_output_delay -clock clk -max 900 [get_ports out_tvalid]" > $(ECO_BAD)/constraints.sdc
+	@! $(call eco_run,$<,$(ECO_BAD)/5_route.odb) > $(ECO_BAD)/eco.log 2>&1
+	@grep "^ECO" $(ECO_BAD)/eco.log
+	@grep -q "^ECO failed" $(ECO_BAD)/eco.log
+	@test ! -f $(ECO_BAD)/5_route.odb
+	@echo "eco-bad: the stage stops on the missed budget, as it must"
 
 # Final database, parasitics, netlist and GDS
 final: $(RESULTS)/6_final.gds
