@@ -7,3 +7,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 007-scan-clock-tree-routing,cts,10.9,0,10.0,,,18036,45248
 007-scan-clock-tree-routing,route,31.9,0,10.8,14,0,18390,46680
 010-signoff,signoff,67.0,0,10.4,,0,18409,46682
+014-eco-view,eco start old view,-21.1,-300.8,9.8,,,18390,46460
+014-eco-view,eco start new view,-6.2,-6.2,9.8,,,18390,46460
+015-incremental-eco,eco old stage,-14.1,,11.0,,0,18409,46682
+015-incremental-eco,eco,6.4,0,11.3,,0,18398,46565
