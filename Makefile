@@ -145,32 +145,33 @@ $(REPORTS)/timing_%.txt: $(RESULTS)/6_final.odb scripts/timing.tcl $(SDC_FILES)
 	  $(call pnr_script,scripts/timing.tcl) > $(REPORTS)/timing_$*.log 2>&1
 
 # Hand-off views
-# GDS, netlist, SPEF and SDC of the final layout, its LEF abstract, and one
-# Liberty model for each corner, each written in a session with that corner
-# alone.
+# GDS, netlist and SPEF of the final layout, its LEF abstract, an SDC for each
+# mode, and one Liberty model for each corner, each written in a session with
+# that corner alone. SCAN_FREE=0 gives the sign-off form of the func SDC.
 VIEWS := $(FLOW_DIR)/views
-VIEW_FILES := $(addprefix $(VIEWS)/cancan_sde,.gds .v .spef .sdc .lef _SS.lib _FF.lib)
+VIEW_FILES := $(addprefix $(VIEWS)/cancan_sde,.gds .v .spef .lef $(MODES:%=_%.sdc) $(CORNER_NAMES:%=_%.lib))
+view_run = SCAN_FREE=0 ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef OUT=$@ \
+  $(1) $(call pnr_script,scripts/views.tcl) > $(REPORTS)/views_$(@F).log 2>&1 || { tail -5 $(REPORTS)/views_$(@F).log; exit 1; }
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/cancan_sde.gds: $(RESULTS)/6_final.gds
+$(VIEWS)/cancan_sde.gds $(VIEWS)/cancan_sde.v $(VIEWS)/cancan_sde.spef: $(VIEWS)/cancan_sde.%: $(RESULTS)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/cancan_sde.v $(VIEWS)/cancan_sde.spef: $(VIEWS)/cancan_sde.%: $(RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(RESULTS)/6_final.$* $@
+$(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb
 
-$(VIEWS)/cancan_sde.sdc $(VIEWS)/cancan_sde.lef: $(RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
-	mkdir -p $(@D)
-	VIEW=$(suffix $@) ODB_FILE=$< SDC_FILE=$(FUNC_SDC) OUT=$@ CORNER_LIBS="$(SLOW_LIBS)" \
-	  $(call pnr_script,scripts/views.tcl) > $@.log 2>&1
+$(VIEWS)/cancan_sde.lef: $(RESULTS)/6_final.odb scripts/views.tcl
+	mkdir -p $(@D) $(REPORTS)
+	$(call view_run,VIEW=.lef CORNER_LIBS="$(SLOW_LIBS)")
+
+$(VIEWS)/cancan_sde_%.sdc: $(RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
+	mkdir -p $(@D) $(REPORTS)
+	$(call view_run,VIEW=.sdc SDC_FILE=constraints/cancan_sde_$*.sdc CORNER_LIBS="$(SLOW_LIBS)")
 
 $(VIEWS)/cancan_sde_%.lib: $(RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
-	mkdir -p $(@D)
-	VIEW=.lib ODB_FILE=$< SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(RESULTS)/6_final.spef OUT=$@ \
-	  CORNER=$* CORNER_LIBS="$(call corner_libs,$*)" \
-	  $(call pnr_script,scripts/views.tcl) > $@.log 2>&1
+	mkdir -p $(@D) $(REPORTS)
+	$(call view_run,VIEW=.lib SDC_FILE=$(FUNC_SDC) CORNER=$* CORNER_LIBS="$(call corner_libs,$*)")
 
 # DEF copies for the open tools and sign-off's early check
 %.def: %.odb

@@ -1,4 +1,4 @@
-# One hand-off view of the final layout: LEF abstract, SDC or Liberty at one corner
+# One hand-off view: LEF abstract, SDC of one mode or Liberty at one corner
 
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
