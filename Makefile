@@ -173,6 +173,45 @@ $(VIEWS)/cancan_sde_%.lib: $(RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
 	mkdir -p $(@D) $(REPORTS)
 	$(call view_run,VIEW=.lib SDC_FILE=$(FUNC_SDC) CORNER=$* CORNER_LIBS="$(call corner_libs,$*)")
 
+# Checks of the views
+# Each Liberty model against flat timing of the final layout at its corner,
+# and the LEF abstract against the pin sides of the floorplan. The bad cases
+# shift one arc of the SS model by 20 ps and move in_tvalid to the west edge,
+# and each must fail on exactly that.
+.PHONY: views-check views-check-bad lef-check lef-check-bad
+VIEWS_BAD := $(FLOW_DIR)/views_bad
+liberty_check = MODEL=$(1) REPORT=$(2) SCAN_FREE=0 ODB_FILE=$(RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) \
+  SPEF_FILE=$(RESULTS)/6_final.spef CORNER=$(3) CORNER_LIBS="$(call corner_libs,$(3))" \
+  $(call pnr_script,scripts/liberty_check.tcl) > $(basename $(2)).log 2>&1
+lef_check = python3 scripts/lef_check.py $(1) flow/pins.tcl flow/config.mk
+
+views-check: $(CORNER_NAMES:%=$(REPORTS)/liberty_check_%.txt)
+	@grep -h "LIBERTY CHECK" $^
+
+$(REPORTS)/liberty_check_%.txt: $(VIEWS)/cancan_sde_%.lib scripts/liberty_check.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@$(call liberty_check,$<,$@,$*) || { tail -20 $(basename $@).log; exit 1; }
+
+views-check-bad: $(VIEWS)/cancan_sde_SS.lib
+	@mkdir -p $(VIEWS_BAD)
+	@python3 tests/cases/shift_liberty_arc.py $< $(VIEWS_BAD)/cancan_sde_SS.lib hready setup_rising
+	@! $(call liberty_check,$(VIEWS_BAD)/cancan_sde_SS.lib,$(VIEWS_BAD)/liberty_check.txt,SS)
+	@grep -E "  FAIL" $(VIEWS_BAD)/liberty_check.txt
+	@test $$(grep -cE "^setup_rising +hclk +hready +(rise|fall) .*  FAIL" $(VIEWS_BAD)/liberty_check.txt) -eq 2
+	@test $$(grep -cE "  FAIL" $(VIEWS_BAD)/liberty_check.txt) -eq 2
+	@echo "views-check-bad: the check fails on the shifted hready setup arc alone, as it must"
+
+lef-check: $(VIEWS)/cancan_sde.lef scripts/lef_check.py
+	@$(call lef_check,$<)
+
+lef-check-bad: $(VIEWS)/cancan_sde.lef scripts/lef_check.py
+	@mkdir -p $(VIEWS_BAD)
+	@python3 tests/cases/move_lef_pin.py $< $(VIEWS_BAD)/cancan_sde.lef in_tvalid
+	@! $(call lef_check,$(VIEWS_BAD)/cancan_sde.lef) > $(VIEWS_BAD)/lef_check.log
+	@cat $(VIEWS_BAD)/lef_check.log
+	@test "$$(grep "^FAIL" $(VIEWS_BAD)/lef_check.log)" = "FAIL in_tvalid: M4 on the left edge, wanted M5 on the top"
+	@echo "lef-check-bad: the check fails on the moved pin alone, as it must"
+
 # DEF copies for the open tools and sign-off's early check
 %.def: %.odb
 	ODB_FILE=$< DEF_FILE=$@ $(call pnr_script,$(FLOW_HOME)/scripts/write_def.tcl) > $@.log 2>&1
