@@ -51,7 +51,7 @@ across a hierarchy does not apply; sign-off's timing is already flat.
 | `tests/` | the four-state and scan shift benches, and bad inputs that show each own check failing (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap and stitching, clock tree, routing, ECO |
-| `scripts/` | own checks and helpers: stall and broadcast slack, skew, timing, floorplan check, scan chain trace, outline, views, picture |
+| `scripts/` | own checks and helpers: stall and broadcast slack, skew, timing, floorplan check, scan chain trace, outline, views and their Liberty and LEF checks, picture |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review |
 | `runs/` | run table and a record of each run that decided something |
@@ -67,7 +67,7 @@ which is the project's sign-off.
 |---|---|
 | `make test` | the test command (run by `.ci/run`): sign-off's bench, coverage and mutants on the RTL, the flow through placement, equivalence of the placed netlist, the floorplan and stall-slack checks with their bad inputs, and sign-off's early check on the placed layout |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, under `build/flow` |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make views`, `make views-check`, `make lef-check` | hand-off views and their checks (see below) |
 | `make stall-slack`, `make skew`, `make timing` | slack of the stall and broadcast nets, skew in the core domain, timing by mode and corner |
 | `make check-floorplan` | placed design and settings against the floorplan and scan targets |
 | `make xcheck`, `make scan-shift` | four-state reset check, and a pattern through every scan chain of the final netlist |
@@ -76,6 +76,37 @@ which is the project's sign-off.
 
 `build/` is a scratch folder; each stage reruns only when the content of its
 inputs changes.
+
+## Hand-off views
+
+The views for the top are built from the final layout files of the flow
+(`6_final.*` under `build/flow/results/asap7/cancan_sde/base`) into
+`build/flow/views`:
+
+    make views views-check lef-check
+
+| file | what it is | built from |
+|---|---|---|
+| `cancan_sde.gds` | layout | copy of the final GDS |
+| `cancan_sde.v` | netlist | copy of the final netlist |
+| `cancan_sde.spef` | parasitics | copy of the final extraction |
+| `cancan_sde.lef` | abstract: pins, supply pins on M9, obstructions over M1 to M7 | final database, written by the router |
+| `cancan_sde_func.sdc`, `cancan_sde_shift.sdc` | constraints of each mode, every value resolved and each port budget tied to the register nearest the mean clock arrival | final database with the mode's SDC read, written by the router with the SS libraries |
+| `cancan_sde_SS.lib`, `cancan_sde_FF.lib` | timing model of the block at one corner, func mode | final database and extraction with the func SDC, one corner in each session, port drivers left out |
+
+`make views-check` compares every arc of both Liberty models with flat
+timing of the same paths on the final layout at that corner, and fails on a
+difference above 5 ps or on an arc it can't compare. `make lef-check` checks
+that every signal pin of the abstract sits on the side and layer that
+`flow/pins.tcl` and `flow/config.mk` give it. `make views-check-bad` and
+`make lef-check-bad` run each check on a spoiled copy (one arc shifted by
+20 ps, one pin moved to the west edge) and must see it fail. The delay arcs
+of the models carry no on-chip variation derate, since the top derates the
+model as a cell, while the setup and hold arcs carry it. The setup arcs of
+`rst_n` and `hresetn` count the clock latency at the register, which the
+block's own bound on them leaves out, so the top keeps its own
+`set_max_delay` on those ports. The figures on the run 010 layout are in
+the run record "020: hand-off views of the run 010 layout".
 
 ## RTL freeze
 
@@ -102,7 +133,9 @@ Open, and known weaknesses:
   neither sign-off mode has.
 - A first segment that follows a run of one wordline waits until that
   run's flush has ended, up to one pass, before it is accepted.
-- The hand-off Liberty views were not compared against the flat timing.
+- The hand-off SDC is written with the SS libraries, so its reference pins
+  are the registers nearest the SS mean arrival. Read at FF it gives 4.3 ps
+  less setup slack in func mode than the source SDC, which picks them again.
 - The hub reads three-entry arrays with a two-bit index that never takes the
   value 3, so the RTL holds x reads that no run reaches, and the equivalence
   job takes the RTL's x as don't-care.
