@@ -179,6 +179,7 @@ VIEW_FILES := $(addprefix $(VIEWS)/cancan_sde,.gds .v .spef .lef $(MODES:%=_%.sd
 view_run = SCAN_FREE=0 ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef OUT=$@ \
   $(1) $(call pnr_script,scripts/views.tcl) > $(REPORTS)/views_$(@F).log 2>&1 || { tail -5 $(REPORTS)/views_$(@F).log; exit 1; }
 
+ifndef LAYOUT_AS_BUILT
 views: $(VIEW_FILES)
 
 $(VIEWS)/cancan_sde.gds $(VIEWS)/cancan_sde.v $(VIEWS)/cancan_sde.spef: $(VIEWS)/cancan_sde.%: $(RESULTS)/6_final.%
@@ -198,6 +199,8 @@ $(VIEWS)/cancan_sde_%.sdc: $(RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
 $(VIEWS)/cancan_sde_%.lib: $(RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
 	mkdir -p $(@D) $(REPORTS)
 	$(call view_run,VIEW=.lib SDC_FILE=$(FUNC_SDC) CORNER=$* CORNER_LIBS="$(call corner_libs,$*)")
+
+endif
 
 # Checks of the views
 # Each Liberty model against flat timing of the final layout at its corner,
@@ -237,6 +240,13 @@ lef-check-bad: $(VIEWS)/cancan_sde.lef scripts/lef_check.py
 	@cat $(VIEWS_BAD)/lef_check.log
 	@test "$$(grep "^FAIL" $(VIEWS_BAD)/lef_check.log)" = "FAIL in_tvalid: M4 on the left edge, wanted M5 on the top"
 	@echo "lef-check-bad: the check fails on the moved pin alone, as it must"
+
+# Planted faults
+# Sign-off plants each fault in a copy of the checkout and its build, and
+# these damage a built file in place there.
+.PHONY: fault-cut-scan-link
+fault-cut-scan-link:
+	python3 tests/cases/cut_scan_link.py $(RESULTS)/6_final.v $(RESULTS)/6_final.v --lef $(LEFS)
 
 # DEF copies for the open tools and sign-off's early check
 %.def: %.odb

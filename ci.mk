@@ -22,4 +22,4 @@ test-early: $(RESULTS)/3_place.def
 
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
-	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew xcheck scan-shift equivalence-final
+	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew views-check lef-check xcheck scan-shift equivalence-final

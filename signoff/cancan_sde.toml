@@ -76,3 +76,47 @@ reason = "asynchronous assertion through the reset synchronizer's clear: every r
 what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave decodes every beat on its own, so the burst type, protection and the sequential bit of htrans are not used"
+
+# Faults for the own checks
+# Each is planted in a copy of the checkout and its build, and the own check
+# named must pass on the clean copy and fail on the planted one.
+[[fault]]
+name = "stall_multicycle"
+build = "cat tests/cases/stall_multicycle.sdc >> build/flow/results/asap7/cancan_sde/base/6_final.sdc"
+command = "make stall-slack-final LAYOUT_AS_BUILT=1"
+says = "the constraints hold multicycle paths"
+needs = ["build/flow/results/asap7/cancan_sde/base/6_final.odb", "build/flow/results/asap7/cancan_sde/base/6_final.spef", "build/flow/results/asap7/cancan_sde/base/6_final.sdc"]
+
+[[fault]]
+name = "cut_scan_link"
+build = "make fault-cut-scan-link LAYOUT_AS_BUILT=1"
+command = "make scan-shift LAYOUT_AS_BUILT=1"
+says = "chain 3 broken"
+needs = ["build/flow/results/asap7/cancan_sde/base/6_final.v"]
+
+[[fault]]
+name = "skid_without_reset"
+patch = "tests/cases/skid_fill_no_reset.patch"
+command = "make xcheck-rtl LAYOUT_AS_BUILT=1"
+says = "out_tvalid unknown"
+
+[[fault]]
+name = "signals_on_m9"
+build = "cp tests/cases/config_signal_m9.mk flow/config.mk"
+command = "make check-floorplan LAYOUT_AS_BUILT=1"
+says = "FLOORPLAN CHECK FAIL"
+needs = ["build/flow/results/asap7/cancan_sde/base/3_place.def"]
+
+[[fault]]
+name = "shifted_liberty_arc"
+build = "python3 tests/cases/shift_liberty_arc.py build/flow/views/cancan_sde_SS.lib build/flow/views/cancan_sde_SS.lib hready setup_rising"
+command = "make views-check LAYOUT_AS_BUILT=1"
+says = "FAIL"
+needs = ["build/flow/views/cancan_sde_SS.lib", "build/flow/views/cancan_sde_FF.lib", "build/flow/results/asap7/cancan_sde/base/6_final.odb", "build/flow/results/asap7/cancan_sde/base/6_final.spef"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 tests/cases/move_lef_pin.py build/flow/views/cancan_sde.lef build/flow/views/cancan_sde.lef in_tvalid"
+command = "make lef-check LAYOUT_AS_BUILT=1"
+says = "FAIL in_tvalid"
+needs = ["build/flow/views/cancan_sde.lef"]
