@@ -26,7 +26,7 @@ CTS_INPUTS := flow/config.mk flow/cts.tcl flow/cts_finish.tcl
 GRT_INPUTS := flow/config.mk flow/route.tcl
 ECO_INPUTS := flow/eco.tcl flow/route.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place cts grt route eco final skew timing views equivalence equivalence-final outline stall-slack stall-slack-final stall-slack-bad check-floorplan check-floorplan-bad picture FORCE
+.PHONY: synth floorplan place cts grt route eco final skew timing views equivalence equivalence-final outline stall-slack stall-slack-final stall-slack-bad check-floorplan check-floorplan-bad hold-buffers hold-buffers-bad picture FORCE
 .DELETE_ON_ERROR:
 
 # Content stamps
@@ -198,6 +198,17 @@ check-floorplan: $(RESULTS)/3_place.def
 # The same check on settings that put signals on M9 must fail.
 check-floorplan-bad: $(RESULTS)/3_place.def
 	! $(call check_floorplan,tests/cases/config_signal_m9.mk)
+
+# Hold buffers by the kind of path they serve, on any layout given as
+# ODB_FILE, the clock tree stage's by default
+ODB_FILE ?= $(RESULTS)/4_cts.odb
+
+hold-buffers:
+	ODB_FILE=$(ODB_FILE) $(call pnr_script,scripts/hold_buffers.tcl)
+
+# The floorplan holds no hold buffers, so the count must fail there.
+hold-buffers-bad:
+	! ODB_FILE=$(RESULTS)/2_floorplan.odb $(call pnr_script,scripts/hold_buffers.tcl)
 
 stall-slack: $(RESULTS)/3_place.odb
 	@$(call stall_slack_run,$(RESULTS)/3_place.odb) > $(REPORTS)/stall_slack.log 2>&1 || { tail -5 $(REPORTS)/stall_slack.log; exit 1; }
