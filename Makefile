@@ -22,7 +22,7 @@ LEFS := $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_L_1
 
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := flow/config.mk flow/pins.tcl flow/scan_stitch.tcl
-CTS_INPUTS := flow/config.mk flow/cts.tcl flow/cts_finish.tcl
+CTS_INPUTS := flow/config.mk flow/cts.tcl flow/cts_finish.tcl flow/scan_restitch.tcl
 GRT_INPUTS := flow/config.mk flow/route.tcl
 ECO_INPUTS := flow/eco.tcl flow/route.tcl $(SDC_FILES)
 

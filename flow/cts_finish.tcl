@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 source $::env(CANCAN_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # SRAM clocks
 # Each SRAM gate first hangs on the tap of its quarter, which tells the delay
 # of the gate itself. It then moves to the net of the tree whose arrival puts
