@@ -15,11 +15,16 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # SRAM clocks
 # Each SRAM gate first hangs on the tap of its quarter, which tells the delay
-# of the gate itself. It then moves to the net of the tree whose arrival puts
-# the SRAM 10 ps ahead of the earliest register, but never over 70 ps ahead
-# of the latest, or stays on the tap if that is later. Only nets reached from
-# the taps through buffers qualify: behind an inverter the edge is the other
-# one, and behind a gate the enable is another one.
+# of the gate itself. It then moves to the earliest net of the tree that
+# clocks the SRAM no more than 70 ps ahead of the latest register, or stays on
+# the tap if that is later. Only nets reached from the taps through buffers
+# qualify: behind an inverter the edge is the other one, and behind a gate the
+# enable is another one.
+# The SRAM inputs ask 50 ps of hold, and their staging registers launch about
+# 40 ps after the tap at FF, so the SRAM is clocked as early as the skew
+# limit of 80 ps allows, with 10 ps kept for routing. The input paths keep
+# over 40 ps of setup slack at SS there, and the paths from the SRAM outputs
+# over 150 ps of hold slack at FF.
 set quarter [expr {[$core_box dx] / 4}]
 proc tap_net {name} {
     [[[ord::get_db_block] findInst $name] findITerm Y] getNet
@@ -42,7 +47,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
     set register_first [expr {min($register_first, [get_property $pin arrival_max_rise])}]
     set register_last [expr {max($register_last, [get_property $pin arrival_max_rise])}]
 }
-set target [expr {max($register_first - 10.0, $register_last - 70.0)}]
+set target [expr {$register_last - 70.0}]
 
 set candidates {}
 set nets [lmap name $::clock_taps { tap_net $name }]
@@ -79,11 +84,42 @@ foreach name $::sram_gates {
             set best_arrival $net_arrival
         }
     }
+    set tap [[$inst findITerm CLK] getNet]
     [$inst findITerm CLK] disconnect
     [$inst findITerm CLK] connect $best
-    puts [format "SRAM clock: %s on %s, about %.0f ps (registers %.0f to %.0f ps)" \
-        $macro_pin [$best getName] [expr {$best_arrival + $gate_delay}] $register_first $register_last]
+    set sram_arrival [expr {$best_arrival + $gate_delay}]
+
+    # Tap feed
+    # The tree's levels lie about 40 ps apart, so where the nearest net
+    # clocks the SRAM well after the limit, a buffer beside the gate feeds
+    # it from the tap instead, which lands between the tap and the next level.
+    if {$sram_arrival > $target + 15.0} {
+        set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_feed]
+        $feed setLocation [expr {$gate_x - [[$feed getMaster] getWidth]}] $gate_y
+        $feed setPlacementStatus PLACED
+        set feed_net [odb::dbNet_create $block ${name}_feed_net]
+        $feed_net setSigType CLOCK
+        [$feed findITerm A] connect $tap
+        [$feed findITerm Y] connect $feed_net
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $feed_net
+        estimate_parasitics -placement
+        set feed_arrival [arrival $macro_pin]
+        if {$feed_arrival >= $target && $feed_arrival < $sram_arrival} {
+            set best $feed_net
+            set sram_arrival $feed_arrival
+        } else {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $best
+            odb::dbInst_destroy $feed
+            odb::dbNet_destroy $feed_net
+            estimate_parasitics -placement
+        }
+    }
+    puts [format "SRAM clock: %s on %s, about %.0f ps (registers %.0f to %.0f ps, limit %.0f ps)" \
+        $macro_pin [$best getName] $sram_arrival $register_first $register_last $target]
 }
+global_connect
 estimate_parasitics -placement
 
 # Repair
