@@ -21,10 +21,10 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 # qualify: behind an inverter the edge is the other one, and behind a gate the
 # enable is another one.
 # The SRAM inputs ask 50 ps of hold, and their staging registers launch about
-# 40 ps after the tap at FF, so the SRAM is clocked as early as the skew
+# 70 ps after the tap at FF, so the SRAM is clocked as early as the skew
 # limit of 80 ps allows, with 10 ps kept for routing. The input paths keep
-# over 40 ps of setup slack at SS there, and the paths from the SRAM outputs
-# over 150 ps of hold slack at FF.
+# over 60 ps of setup slack at SS there, and the paths from the SRAM outputs
+# over 170 ps of hold slack at FF.
 set quarter [expr {[$core_box dx] / 4}]
 proc tap_net {name} {
     [[[ord::get_db_block] findInst $name] findITerm Y] getNet
@@ -91,11 +91,13 @@ foreach name $::sram_gates {
 
     # Tap feed
     # The tree's levels lie about 40 ps apart, so where the nearest net
-    # clocks the SRAM well after the limit, a buffer beside the gate feeds
-    # it from the tap instead, which lands between the tap and the next level.
+    # clocks the SRAM well after the limit, a buffer feeds the gate from the
+    # tap instead. Its size and its place on the way from the tap to the gate
+    # set the arrival, and the earliest one within the limit is kept.
     if {$sram_arrival > $target + 15.0} {
+        set tap_driver [lindex [lmap iterm [$tap getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        lassign [$tap_driver getLocation] tap_x tap_y
         set feed [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${name}_feed]
-        $feed setLocation [expr {$gate_x - [[$feed getMaster] getWidth]}] $gate_y
         $feed setPlacementStatus PLACED
         set feed_net [odb::dbNet_create $block ${name}_feed_net]
         $feed_net setSigType CLOCK
@@ -103,18 +105,31 @@ foreach name $::sram_gates {
         [$feed findITerm Y] connect $feed_net
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $feed_net
-        estimate_parasitics -placement
-        set feed_arrival [arrival $macro_pin]
-        if {$feed_arrival >= $target && $feed_arrival < $sram_arrival} {
+        set feed_best ""
+        foreach master {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
+            foreach share {0.1 0.5 0.9} {
+                $feed swapMaster [[ord::get_db] findMaster $master]
+                $feed setLocation [expr {round($tap_x + $share * ($gate_x - $tap_x))}] [expr {round($tap_y + $share * ($gate_y - $tap_y))}]
+                estimate_parasitics -placement
+                set feed_arrival [arrival $macro_pin]
+                if {$feed_arrival >= $target && $feed_arrival < $sram_arrival} {
+                    set feed_best [list $master [$feed getLocation]]
+                    set sram_arrival $feed_arrival
+                }
+            }
+        }
+        if {$feed_best ne ""} {
+            lassign $feed_best master location
+            $feed swapMaster [[ord::get_db] findMaster $master]
+            $feed setLocation {*}$location
             set best $feed_net
-            set sram_arrival $feed_arrival
         } else {
             [$inst findITerm CLK] disconnect
             [$inst findITerm CLK] connect $best
             odb::dbInst_destroy $feed
             odb::dbNet_destroy $feed_net
-            estimate_parasitics -placement
         }
+        estimate_parasitics -placement
     }
     puts [format "SRAM clock: %s on %s, about %.0f ps (registers %.0f to %.0f ps, limit %.0f ps)" \
         $macro_pin [$best getName] $sram_arrival $register_first $register_last $target]
