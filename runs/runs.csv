@@ -7,3 +7,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 007-scan-clock-tree-routing,cts,10.9,0,10.0,,,18036,45248
 007-scan-clock-tree-routing,route,31.9,0,10.8,14,0,18390,46680
 010-signoff,signoff,67.0,0,10.4,,0,18409,46682
+012-scan-links-by-clock-leaf,cts before,45.7,0,10.0,,,18230,44771
+012-scan-links-by-clock-leaf,cts,24.1,0,10.0,,,18164,43944
+013-sram-input-hold,cts,35.1,0,10.0,,,18132,43591
