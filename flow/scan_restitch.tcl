@@ -54,7 +54,7 @@ proc trace_chain {block index} {
     set net [[$block findBTerm scan_out\[$index\]] getNet]
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
     }
     if {$driver eq "" || ![string match AND2* [[$driver getMaster] getName]]} {
