@@ -119,6 +119,7 @@ eco: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
 	$(call eco_run,$<,$@) > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 	@grep "^ECO" $(REPORTS)/eco.log
+	@touch $@
 	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # The same stage under an output budget that no repair can meet must fail.
