@@ -250,8 +250,10 @@ fault-cut-scan-link:
 	python3 tests/cases/cut_scan_link.py $(RESULTS)/6_final.v $(RESULTS)/6_final.v --lef $(LEFS)
 
 # DEF copies for the open tools and sign-off's early check
+ifndef LAYOUT_AS_BUILT
 %.def: %.odb
 	ODB_FILE=$< DEF_FILE=$@ $(call pnr_script,$(FLOW_HOME)/scripts/write_def.tcl) > $@.log 2>&1
+endif
 
 # Layout pictures of the placed and the routed design
 picture: runs/cancan_sde_placed.png runs/cancan_sde_routed.png
@@ -288,11 +290,13 @@ hold-buffers-bad:
 	! ODB_FILE=$(RESULTS)/2_floorplan.odb $(call pnr_script,scripts/hold_buffers.tcl)
 
 stall-slack: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
 	@$(call stall_slack_run,$(RESULTS)/3_place.odb) > $(REPORTS)/stall_slack.log 2>&1 || { tail -5 $(REPORTS)/stall_slack.log; exit 1; }
 	@cat $(REPORTS)/stall_slack.txt
 
 # On the routed layout, with the final report's extraction
 stall-slack-final: $(RESULTS)/6_final.odb
+	@mkdir -p $(REPORTS)
 	@SPEF_FILE=$(RESULTS)/6_final.spef $(call stall_slack_run,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.sdc,$(REPORTS)/stall_slack_final.txt) \
 	  > $(REPORTS)/stall_slack_final.log 2>&1 || { tail -5 $(REPORTS)/stall_slack_final.log; exit 1; }
 	@cat $(REPORTS)/stall_slack_final.txt
