@@ -8,6 +8,20 @@ read_db $::env(ODB_FILE)
 switch -- $::env(VIEW) {
     .lef {
         write_abstract_lef -bloat_occupied_layers $::env(OUT)
+
+        # The abstract obstructs every layer over the whole outline. M9
+        # holds nothing but the supply straps, which are the pins, so its
+        # obstruction is taken out: the top may route on M9 between them.
+        set file [open $::env(OUT)]
+        set text [read $file]
+        close $file
+        set start [string first "\n  OBS" $text]
+        set obstruction [string range $text $start end]
+        regsub {\n *LAYER M9 ;\n *RECT [^;]*;} $obstruction {} obstruction
+        set text [string range $text 0 [expr {$start - 1}]]$obstruction
+        set file [open $::env(OUT) w]
+        puts -nonewline $file $text
+        close $file
     }
     .sdc {
         set ::clock_tree_built 1
