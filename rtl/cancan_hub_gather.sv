@@ -48,15 +48,24 @@ module cancan_hub_gather #(
   logic [11:0]  below_slice;
   logic [11:0]  above_slice;
 
-  assign victim_next = buf_rdata[64*v_index +: 64];
-  assign below_next = buf_rdata[64*b_index +: 64];
+  // Buffer rows by role
+  // An index only takes the values 0 to 2, and the unused value 3 selects
+  // zero rather than a row past the bus.
+  function automatic logic [63:0] buffer_row(input logic [191:0] rows, input logic [1:0] index);
+    buffer_row = '0;
+    for (int i = 0; i < 3; i++)
+      buffer_row = buffer_row | ({64{index == 2'(i)}} & rows[64*i +: 64]);
+  endfunction
+
+  assign victim_next = buffer_row(buf_rdata, v_index);
+  assign below_next = buffer_row(buf_rdata, b_index);
 
   // Rows in use
   always_ff @(posedge gclk) begin
     if (start) begin
       victim_prev <= 4'd0;
-      victim_row <= buf_rdata[64*w_index +: 64];
-      below_row <= buf_rdata[64*v_index +: 64];
+      victim_row <= buffer_row(buf_rdata, w_index);
+      below_row <= victim_next;
     end else if (crossing) begin
       victim_prev <= victim_row[63:60];
       victim_row <= victim_next;

@@ -62,6 +62,9 @@ module cancan_hub_pass #(
   logic [2:0]  close_q;
   logic [8:0]  stored;
   logic        w_full;
+  logic [2:0]  w_select;
+  logic [2:0]  v_select;
+  logic        w_close;
 
   // Pass state
   logic        active;
@@ -107,7 +110,19 @@ module cancan_hub_pass #(
   assign b_index = b_q;
   assign flush = flush_q;
   assign below = below_q;
-  assign prior = prior_q[v_q];
+
+  // Role selects
+  // The roles only take the values 0 to 2. The tags are read through
+  // one-hot selects so that the unused value 3 reads zero rather than x.
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      w_select[i] = (w_q == 2'(i));
+      v_select[i] = (v_q == 2'(i));
+    end
+  end
+
+  assign prior = ({2{v_select[0]}} & prior_q[0]) | ({2{v_select[1]}} & prior_q[1]) | ({2{v_select[2]}} & prior_q[2]);
+  assign w_close = |(close_q & w_select);
 
   // Above cells on hand
   assign head_ok = (fifo_count != 2'd0) && head_above && (head_beat == beat);
@@ -155,7 +170,7 @@ module cancan_hub_pass #(
   // Read-ahead and role rotation
   assign prefetch = !prefetched && w_full && (!active || (beat == 8'd255));
   assign start = prefetched && (!active || pass_end);
-  assign next_below = !first_q[w_q];
+  assign next_below = !(|(first_q & w_select));
 
   assign wr_take = wr_valid && !w_full;
   assign release_above = head_ok && crossing;
@@ -189,7 +204,7 @@ module cancan_hub_pass #(
   // Above beats wanted by the group two cycles from now
   assign active_d = start || (active && !pass_end);
   assign position_d = start ? 12'd0 : position_next[11:0];
-  assign normal_d = start ? !close_q[w_q] : !(flush_q || convert);
+  assign normal_d = start ? !w_close : !(flush_q || convert);
   assign demanded_d = start ? {8'd0, demand_next} : demanded;
   assign horizon_position = {1'b0, position_d} + 13'(HORIZON);
 
@@ -203,7 +218,7 @@ module cancan_hub_pass #(
   assign prefetched_d = !start && (prefetched || prefetch);
   assign ending_d = !active_d || (position_d >= 12'(LAST_START));
   assign demand_cur = active_d && normal_d && (need > demanded_d);
-  assign demand_new = !demand_next && prefetched_d && ending_d && !close_q[w_q];
+  assign demand_new = !demand_next && prefetched_d && ending_d && !w_close;
   assign demand = demand_cur || demand_new;
 
   assign busy = active || (stored != 9'd0) || (inflight != 4'd0);
@@ -228,12 +243,14 @@ module cancan_hub_pass #(
       end else if (wr_take) begin
         stored <= stored + 9'd1;
       end
-      if (wr_take && wr_sof) begin
-        prior_q[w_q] <= wr_prior;
-        first_q[w_q] <= wr_first;
+      for (int i = 0; i < 3; i++) begin
+        if (wr_take && wr_sof && w_select[i]) begin
+          prior_q[i] <= wr_prior;
+          first_q[i] <= wr_first;
+        end
+        if (wr_take && wr_eof && w_select[i])
+          close_q[i] <= wr_close;
       end
-      if (wr_take && wr_eof)
-        close_q[w_q] <= wr_close;
     end
   end
 
@@ -252,7 +269,7 @@ module cancan_hub_pass #(
       position <= position_d;
       prefetched <= prefetched_d;
       if (start) begin
-        flush_q <= close_q[w_q];
+        flush_q <= w_close;
         below_q <= next_below;
       end else if (convert) begin
         flush_q <= 1'b1;
