@@ -79,7 +79,6 @@ printf '%s\n' \
   "liberty_files: [$(subst $(space),$(comma) ,$(SYNTH_LIBS))]" \
   "mode: replace" \
   "coarse_cells: true" \
-  "golden_x: dont_care" \
   "clock: ['clk', 'hclk']" \
   "control_rule: off" \
   "constants: {scan_en: 0, scan_mode: 0}" \
