@@ -7,3 +7,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 007-scan-clock-tree-routing,cts,10.9,0,10.0,,,18036,45248
 007-scan-clock-tree-routing,route,31.9,0,10.8,14,0,18390,46680
 010-signoff,signoff,67.0,0,10.4,,0,18409,46682
+016-hub-defined-reads,synthesis,,,,,,16789,39916

@@ -103,6 +103,3 @@ Open, and known weaknesses:
 - A first segment that follows a run of one wordline waits until that
   run's flush has ended, up to one pass, before it is accepted.
 - The hand-off Liberty views were not compared against the flat timing.
-- The hub reads three-entry arrays with a two-bit index that never takes the
-  value 3, so the RTL holds x reads that no run reaches, and the equivalence
-  job takes the RTL's x as don't-care.
