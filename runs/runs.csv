@@ -14,3 +14,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 014-eco-view,eco start old view,-21.1,-300.8,9.8,,,18390,46460
 015-incremental-eco,eco old stage,-14.1,,11.0,,0,18409,46682
 015-incremental-eco,eco,6.4,0,11.3,,0,18398,46565
+016-hub-defined-reads,synthesis,,,,,,16789,39916

@@ -136,6 +136,3 @@ Open, and known weaknesses:
 - The hand-off SDC is written with the SS libraries, so its reference pins
   are the registers nearest the SS mean arrival. Read at FF it gives 4.3 ps
   less setup slack in func mode than the source SDC, which picks them again.
-- The hub reads three-entry arrays with a two-bit index that never takes the
-  value 3, so the RTL holds x reads that no run reaches, and the equivalence
-  job takes the RTL's x as don't-care.
