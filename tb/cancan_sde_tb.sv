@@ -180,15 +180,17 @@ module cancan_sde_tb;
   bit    group_check = 1'b0;
   int    segment_transfers [int];
   int    segment_end_edge [int];
-  int    first_accept_edge = -1;
-  int    window_cycles = 0;
-  int    window_low = 0;
-  int    window_cycles_at_last = 0;
-  int    window_low_at_last = 0;
+  int    unexpected_cells = 0;
+
+  // out_tready in the stall run, one entry a cycle: bit 0 low, bit 1 directed
+  bit    window_open = 1'b0;
+  bit [1:0] ready_trace [$];
+  int    window_end = 0;
 
   int    ready_mode = READY_HIGH;
   bit    sweep_active = 1'b0;
   bit    sweep_low = 1'b0;
+  bit    ready_directed = 1'b0;
   bit    burst_is_low = 1'b0;
   int    burst_left = 0;
 
@@ -211,6 +213,7 @@ module cancan_sde_tb;
       fail($sformatf("%0d expected cells never came out, next is segment %0d cell %0d",
                      model.expected.size(), model.expected[0].segment, model.expected[0].index));
     $display("cells checked %0d, transfers %0d, failures %0d", cells_checked, transfer_count, failures);
+    $display("cells lost %0d, unexpected %0d", model.expected.size(), unexpected_cells);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -233,8 +236,6 @@ module cancan_sde_tb;
     if (taken) begin
       accept_edge[offered] = edge_count;
       accepted_count++;
-      if (first_accept_edge < 0)
-        first_accept_edge = edge_count;
       if (forbid_accept && offered >= forbid_from)
         fail($sformatf("beat %0d accepted while enable is clear and no run is open", offered));
       if (gap_percent > 0 && traffic_random.chance(gap_percent))
@@ -276,6 +277,7 @@ module cancan_sde_tb;
         end
         burst_left--;
         out_tready <= sweep_active ? !sweep_low : !burst_is_low;
+        ready_directed <= sweep_active;
       end
       READY_WAIT_VALID:
         out_tready <= out_tvalid && !out_tready && ready_random.chance(70);
@@ -297,6 +299,7 @@ module cancan_sde_tb;
     for (int k = 0; k < count; k++) begin
       if (model.expected.size() == 0) begin
         fail($sformatf("unexpected cell in lane %0d (data %h)", k, out_tdata[12 * k +: 12]));
+        unexpected_cells += count - k;
         return;
       end
       entry = model.expected.pop_front();
@@ -393,14 +396,13 @@ module cancan_sde_tb;
       end
     end
 
-    if (first_accept_edge >= 0) begin
-      window_cycles++;
-      if (!out_tready)
-        window_low++;
-      if (out_tvalid === 1'b1 && out_tready) begin
-        window_cycles_at_last = window_cycles;
-        window_low_at_last = window_low;
-      end
+    // Stall window: the cycles after the edge that takes the first beat
+    if (window_open) begin
+      ready_trace.push_back({ready_directed, out_tready !== 1'b1});
+      if (out_tvalid === 1'b1 && out_tready === 1'b1)
+        window_end = ready_trace.size();
+    end else if (ready_mode == READY_STALL && in_tvalid === 1'b1 && in_tready === 1'b1) begin
+      window_open = 1'b1;
     end
   end
 
@@ -845,14 +847,127 @@ module cancan_sde_tb;
     sweep_active = 1'b0;
   endtask
 
+  // Count, mean, max and bins of run lengths
+  function automatic void print_lengths(string what, int lengths [$], int upper [$]);
+    int counts [$];
+    int total;
+    int longest;
+    int first;
+    bit binned;
+    total = 0;
+    longest = 0;
+    foreach (upper[b])
+      counts.push_back(0);
+    foreach (lengths[i]) begin
+      total += lengths[i];
+      if (lengths[i] > longest)
+        longest = lengths[i];
+      binned = 1'b0;
+      for (int b = 0; b < upper.size() && !binned; b++)
+        if (lengths[i] <= upper[b]) begin
+          counts[b]++;
+          binned = 1'b1;
+        end
+      if (!binned)
+        fail($sformatf("%s: one of %0d cycles, longer than the driver draws", what, lengths[i]));
+    end
+    $display("%s: %0d, mean %0.2f cycles, max %0d", what, lengths.size(),
+             (lengths.size() > 0) ? real'(total) / real'(lengths.size()) : 0.0, longest);
+    first = 1;
+    foreach (upper[b]) begin
+      if (first == 1 && upper[b] == 1)
+        $display("  1 cycle: %0d", counts[b]);
+      else if (first == upper[b])
+        $display("  %0d cycles: %0d", first, counts[b]);
+      else
+        $display("  %0d to %0d cycles: %0d", first, upper[b], counts[b]);
+      first = upper[b] + 1;
+    end
+  endfunction
+
+  // Stall figures over the window
+  function automatic void report_stall(int queued_cells);
+    int random_low;
+    int directed_low;
+    int directed_cycles;
+    int pulses;
+    int length;
+    bit [1:0] level;
+    int low_bursts [$];
+    int high_stretches [$];
+    int low_bins [$];
+    int high_bins [$];
+    real random_percent;
+    real total_percent;
+
+    // Runs of one level from one source
+    random_low = 0;
+    directed_low = 0;
+    directed_cycles = 0;
+    pulses = 0;
+    length = 0;
+    level = 2'b00;
+    for (int i = 0; i <= window_end; i++) begin
+      if (i > 0 && (i == window_end || ready_trace[i] != level)) begin
+        case (level)
+          2'b01: low_bursts.push_back(length);
+          2'b00: high_stretches.push_back(length);
+          2'b11: pulses++;
+          default: ;
+        endcase
+        length = 0;
+      end
+      if (i < window_end) begin
+        level = ready_trace[i];
+        length++;
+        if (level == 2'b01)
+          random_low++;
+        if (level[1])
+          directed_cycles++;
+        if (level == 2'b11)
+          directed_low++;
+      end
+    end
+
+    $display("stall window: %0d cycles, from the clk edge that takes the first input beat (not counted) to the edge that takes the last output transfer (counted)",
+             window_end);
+    if (window_end == 0) begin
+      fail("stall window is empty");
+      return;
+    end
+    random_percent = 100.0 * real'(random_low) / real'(window_end);
+    total_percent = 100.0 * real'(random_low + directed_low) / real'(window_end);
+    $display("out_tready low from random bursts: %0d cycles, %0.2f%%", random_low, random_percent);
+    $display("out_tready low from directed pulses: %0d cycles in %0d pulses, %0.2f%% (the sweep drove %0d cycles of the window)",
+             directed_low, pulses, 100.0 * real'(directed_low) / real'(window_end), directed_cycles);
+    $display("FIGURE ready_low_pct %0.2f", random_percent);
+    $display("out_tready low in total, bursts and pulses: %0.2f%%", total_percent);
+    if (random_percent < 30.0)
+      fail($sformatf("out_tready low from random bursts on only %0.2f%% of the window", random_percent));
+
+    // Bins end at the lengths that the driver draws
+    low_bins = '{1, 2, 4, 8, 16, 29, 60, 90};
+    high_bins = '{1, 2, 4, 7, 10};
+    print_lengths("random low bursts", low_bursts, low_bins);
+    print_lengths("random high stretches", high_stretches, high_bins);
+
+    $display("stall run: %0d cells queued, %0d checked in %0d transfers, %0d left expected, %0d unexpected",
+             queued_cells, cells_checked, transfer_count, model.expected.size(), unexpected_cells);
+    if (model.expected.size() != 0 || unexpected_cells != 0 || cells_checked != queued_cells)
+      fail("stall run: cells lost or repeated");
+    else
+      $display("stall run: no cell lost or repeated");
+  endfunction
+
   task automatic run_stall();
-    real low_percent;
+    int queued_cells;
     latency_check = 1'b0;
     start_traffic();
     sweep_active = 1'b1;
     sweep_low = 1'b0;
     ready_mode = READY_STALL;
     queue_run(7);
+    queued_cells = model.expected.size();
     fork
       begin
         wait (transfer_count > 0);
@@ -860,10 +975,7 @@ module cancan_sde_tb;
       end
     join_none
     wait_done();
-    low_percent = 100.0 * real'(window_low_at_last) / real'(window_cycles_at_last);
-    $display("FIGURE ready_low_pct %0.2f", low_percent);
-    if (low_percent < 30.0)
-      fail($sformatf("out_tready low on only %0.2f%% of the traffic", low_percent));
+    report_stall(queued_cells);
     ready_mode = READY_HIGH;
   endtask
 
@@ -1430,6 +1542,8 @@ module cancan_sde_tb;
     ready_random = new(64'(seed) + 64'd7);
     bus_random = new(64'(seed) + 64'd13);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("random sources: traffic seed %0d, ready seed %0d, bus seed %0d (+seed=N sets the first, the others follow at +7 and +13)",
+             seed, seed + 7, seed + 13);
 
     power_up();
     case (test_name)
