@@ -86,3 +86,35 @@ scan-shift-bad: $(SIM_DIR)/scan_chains.txt $(CELL_MODELS)
 	  test $$status -eq 1 && grep -q "SCAN SHIFT FAIL: 1 of 8 chains" $(SCAN_BAD)/scan_shift.log \
 	    && grep -q "^chain 3 .*, [1-9][0-9]* mismatches" $(SCAN_BAD)/scan_shift.log \
 	    && echo "scan-shift-bad: the trace and the shift test fail on the cut chain, as they must"
+
+# Stall run of the bench on the RTL
+# STALL_SEED replaces the bench's own seed, which it derives from the run's
+# name.
+BENCH_FILES := tb/cancan_sde_model.sv tb/cancan_sde_tb.sv
+STALL_SEED ?=
+stall_run = $(call poppy_sim,cancan_sde_tb,+test=stall30 $(if $(STALL_SEED),+seed=$(STALL_SEED)) \
+  $(BENCH_FILES) $(1) $(SRAM_MODELS) $(SIM_DIR)/cells/asap7_R.v)
+
+.PHONY: stall-run stall-run-bad
+
+stall-run: $(SIM_DIR)/cells/asap7_R.v
+	@$(call stall_run,$(RTL_FILES)) > $(SIM_DIR)/stall_run.log 2>&1; status=$$?; \
+	  grep -E "^(FAILED|random|stall|out_tready|FIGURE|  |cells|BENCH)" $(SIM_DIR)/stall_run.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(SIM_DIR)/stall_run.log \
+	    && ! grep -q "BENCH FAIL" $(SIM_DIR)/stall_run.log
+
+# The skid drops the transfer in its second entry. The bench must end in its
+# own FAIL with cells lost, so a compile error or a crash never counts.
+STALL_RUN_BAD := $(SIM_DIR)/stall_run_bad
+
+stall-run-bad: $(SIM_DIR)/cells/asap7_R.v
+	rm -rf $(STALL_RUN_BAD)
+	mkdir -p $(STALL_RUN_BAD)
+	cp --parents $(RTL_FILES) $(STALL_RUN_BAD)
+	patch -p1 -d $(STALL_RUN_BAD) < tests/cases/skid_drop_on_drain.patch
+	@$(call stall_run,$(addprefix $(STALL_RUN_BAD)/,$(RTL_FILES))) > $(STALL_RUN_BAD)/stall_run.log 2>&1; \
+	  grep -E "^(FAILED|stall|cells|BENCH)" $(STALL_RUN_BAD)/stall_run.log | tail -6; \
+	  grep -q "^BENCH FAIL" $(STALL_RUN_BAD)/stall_run.log \
+	    && ! grep -q "^BENCH PASS" $(STALL_RUN_BAD)/stall_run.log \
+	    && grep -q "^cells lost [1-9][0-9]*, unexpected 0" $(STALL_RUN_BAD)/stall_run.log \
+	    && echo "stall-run-bad: the stall run fails on the lost cells, as it must"
