@@ -5,7 +5,7 @@ SIGNOFF_CORES ?= 8
 
 .PHONY: test test-bench test-early
 
-test: test-bench place equivalence check-floorplan check-floorplan-bad stall-slack stall-slack-bad test-early
+test: test-bench place equivalence check-floorplan check-floorplan-bad stall-slack stall-slack-bad stall-run-bad test-early
 
 # Bench, coverage and mutants on the RTL
 test-bench:
