@@ -120,3 +120,8 @@ build = "python3 tests/cases/move_lef_pin.py build/flow/views/cancan_sde.lef bui
 command = "make lef-check LAYOUT_AS_BUILT=1"
 says = "FAIL in_tvalid"
 needs = ["build/flow/views/cancan_sde.lef"]
+
+[[fault]]
+name = "skid_drops_cell_under_stall"
+patch = "tests/cases/skid_drop_on_drain.patch"
+fails = "bench"
