@@ -16,10 +16,13 @@ test-early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(SIGNOFF_CORES) --out build/signoff_early
 
 # Sign-off: every stage from a clean checkout to GDS and views, the ECO stage
-# included, then the sign-off command and the own checks of what it does not
-# measure
+# included, then the own checks of what the sign-off command does not
+# measure, and the command itself. SIGNOFF_ARGS passes --record or
+# --release on.
 .PHONY: signoff
+SIGNOFF_ARGS ?=
 
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff
 	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew views-check lef-check xcheck scan-shift equivalence-final
+	$(MAKE) --no-print-directory hold-buffers ODB_FILE=$(RESULTS)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS)
