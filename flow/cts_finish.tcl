@@ -10,9 +10,6 @@ set ::clock_tree_built 1
 source $::env(CANCAN_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Scan chains by clock leaf
-source [file join [file dirname [info script]] scan_restitch.tcl]
-
 # SRAM clocks
 # Each SRAM gate first hangs on the tap of its quarter, which tells the delay
 # of the gate itself. It then moves to the earliest net of the tree that
@@ -134,6 +131,131 @@ foreach name $::sram_gates {
     puts [format "SRAM clock: %s on %s, about %.0f ps (registers %.0f to %.0f ps, limit %.0f ps)" \
         $macro_pin [$best getName] $sram_arrival $register_first $register_last $target]
 }
+global_connect
+estimate_parasitics -placement
+
+# Staging registers
+# The registers that launch into the SRAM inputs face 50 ps of SRAM hold, so
+# their clock is delayed towards the late end of the registers' window. A
+# register qualifies when its output reaches nothing but SRAM inputs and scan
+# links, through buffers and inverters. Those on one leaf net move together
+# behind a buffer of their own, whose size and place set the delay, and the
+# latest arrival that stays 5 ps inside the latest register is kept, so the
+# skew is not widened. The scan chains are stitched afterwards, so the links
+# follow the new leaves.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+proc is_register {inst} {
+    regexp {^(DFF|SDF|ASYNC_DFF)} [[$inst getMaster] getName]
+}
+proc is_repeater {inst} {
+    regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+proc sram_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[is_register $inst] && [[$iterm getMTerm] getName] eq "SI"} continue
+        if {[is_repeater $inst] && [sram_only [[$inst findITerm Y] getNet]]} continue
+        return 0
+    }
+    return 1
+}
+
+set staging {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_inst [$iterm getNet]]
+        while {$driver ne "" && [is_repeater $driver]} {
+            set driver [driver_inst [[$driver findITerm A] getNet]]
+        }
+        if {$driver ne "" && [is_register $driver]} { dict set staging [$driver getName] $driver }
+    }
+}
+
+set leaves {}
+dict for {name inst} $staging {
+    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]} }]
+    if {[lsearch -exact [lmap net $outputs { sram_only $net }] 0] >= 0} continue
+    dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+}
+
+set late_limit [expr {$register_last - 5.0}]
+set moved 0
+set leaf_index 0
+proc latest {registers} {
+    tcl::mathfunc::max {*}[lmap inst $registers { arrival [$inst getName]/CLK }]
+}
+dict for {leaf registers} $leaves {
+    set before [latest $registers]
+    set leaf_driver [driver_inst $leaf]
+    if {$leaf_driver eq ""} continue
+    lassign [$leaf_driver getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach inst $registers {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set center_x [expr {$sum_x / [llength $registers]}]
+    set center_y [expr {$sum_y / [llength $registers]}]
+
+    set name staging_clock_$leaf_index
+    incr leaf_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach inst $registers {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+    }
+    set best ""
+    set after $before
+    foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
+        foreach share {0.2 0.6 1.0} {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            $buffer setLocation [expr {round($driver_x + $share * ($center_x - $driver_x))}] [expr {round($driver_y + $share * ($center_y - $driver_y))}]
+            estimate_parasitics -placement
+            set arrival [latest $registers]
+            if {$arrival <= $late_limit && $arrival > $after} {
+                set best [list $master [$buffer getLocation]]
+                set after $arrival
+            }
+        }
+    }
+    if {$best ne "" && $after > $before + 5.0} {
+        lassign $best master location
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        $buffer setLocation {*}$location
+        incr moved [llength $registers]
+    } else {
+        foreach inst $registers {
+            [$inst findITerm CLK] disconnect
+            [$inst findITerm CLK] connect $leaf
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set after $before
+    }
+    estimate_parasitics -placement
+    puts [format "Staging clock: %d registers on %s, %.0f to %.0f ps (limit %.0f ps)" \
+        [llength $registers] [$leaf getName] $before $after $late_limit]
+}
+puts "Staging clock: $moved of [dict size $staging] staging registers delayed"
+
+# Scan chains by clock leaf
+source [file join [file dirname [info script]] scan_restitch.tcl]
 global_connect
 estimate_parasitics -placement
 
