@@ -195,9 +195,13 @@ proc latest {registers} {
 }
 dict for {leaf registers} $leaves {
     set before [latest $registers]
+    set leaf_name [$leaf getName]
     set leaf_driver [driver_inst $leaf]
     if {$leaf_driver eq ""} continue
-    lassign [$leaf_driver getLocation] driver_x driver_y
+    set sources [list $leaf]
+    if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+        lappend sources [[$leaf_driver findITerm A] getNet]
+    }
     set sum_x 0
     set sum_y 0
     foreach inst $registers {
@@ -214,31 +218,46 @@ dict for {leaf registers} $leaves {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $leaf
     [$buffer findITerm Y] connect $net
     foreach inst $registers {
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $net
     }
+
+    # Trials
+    # Fed from the leaf, a buffer adds at least 25 ps, which overshoots the
+    # limit on the later leaves. Fed from the net ahead of the leaf driver,
+    # it stands in for that driver, and a smaller size lands in between.
     set best ""
     set after $before
-    foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
-        foreach share {0.2 0.6 1.0} {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            $buffer setLocation [expr {round($driver_x + $share * ($center_x - $driver_x))}] [expr {round($driver_y + $share * ($center_y - $driver_y))}]
-            estimate_parasitics -placement
-            set arrival [latest $registers]
-            if {$arrival <= $late_limit && $arrival > $after} {
-                set best [list $master [$buffer getLocation]]
-                set after $arrival
+    foreach source $sources {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $source
+        lassign [[driver_inst $source] getLocation] driver_x driver_y
+        foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R} {
+            foreach share {0.2 0.6 1.0} {
+                $buffer swapMaster [[ord::get_db] findMaster $master]
+                $buffer setLocation [expr {round($driver_x + $share * ($center_x - $driver_x))}] [expr {round($driver_y + $share * ($center_y - $driver_y))}]
+                estimate_parasitics -placement
+                set arrival [latest $registers]
+                if {$arrival <= $late_limit && $arrival > $after} {
+                    set best [list $source $master [$buffer getLocation]]
+                    set after $arrival
+                }
             }
         }
     }
     if {$best ne "" && $after > $before + 5.0} {
-        lassign $best master location
+        lassign $best source master location
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $source
         $buffer swapMaster [[ord::get_db] findMaster $master]
         $buffer setLocation {*}$location
         incr moved [llength $registers]
+        if {![llength [lmap iterm [$leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+            odb::dbInst_destroy $leaf_driver
+            odb::dbNet_destroy $leaf
+        }
     } else {
         foreach inst $registers {
             [$inst findITerm CLK] disconnect
@@ -250,7 +269,7 @@ dict for {leaf registers} $leaves {
     }
     estimate_parasitics -placement
     puts [format "Staging clock: %d registers on %s, %.0f to %.0f ps (limit %.0f ps)" \
-        [llength $registers] [$leaf getName] $before $after $late_limit]
+        [llength $registers] $leaf_name $before $after $late_limit]
 }
 puts "Staging clock: $moved of [dict size $staging] staging registers delayed"
 
