@@ -135,3 +135,125 @@ SRAM-input buffers remain. A gate that lands between 290 and 345 ps (a
 smaller clock gate on the tap, at the cost of a slower edge at the SRAM)
 was not tried. Routing, the ECO, the shift simulation and sign-off were not
 run on this branch.
+
+Staging registers clocked late
+------------------------------
+
+The SRAM clocks cannot move earlier, because the SRAM clock pins already
+set the early end of the 80 ps window, so the remaining lever is the launch
+side. The lane SRAMs take their write data from the slot registers of the
+lane configuration (``slot_data``), which sit behind clock gates of their
+own and reach the SRAM inputs through one inverter. Their leaves landed at
+359 to 378 ps at SS at the clock tree stage, 25 to 45 ps ahead of the
+latest register (402 ps), so the SRAM hold check saw them early.
+
+``flow/cts_finish.tcl`` now looks for every register whose outputs reach
+nothing but SRAM inputs and scan links, through buffers and inverters, and
+moves the ones of each leaf net behind a buffer of their own. Four sizes
+(BUFx2 to BUFx6f) at three places are timed, fed either from the leaf or
+from the net ahead of the leaf driver, and the latest arrival that stays
+5 ps inside the latest register is kept. A buffer hung on the leaf adds about
+30 ps, which overshoots the limit on the later leaves, so these are
+fed from the net ahead instead. That step found 768 registers in front of
+the SRAMs. 670 of them, on 21 leaves, qualified, and all 21 leaves moved.
+The other 98 also drive other logic and stay where they are. The scan
+re-stitch of run 012 now runs after this step, so the links follow the new
+leaves.
+
+.. code-block:: text
+
+    Staging clock: 32 registers on clknet_0__10536_, 361 to 396 ps (limit 397 ps)
+    Staging clock: 32 registers on clknet_0__10556_, 378 to 394 ps (limit 397 ps)
+    Staging clock: 670 of 768 staging registers delayed
+
+With the hold buffers taken off the final layout (placement estimate, FF),
+the worst input of ``g_lane[0].u_lane.u_hi`` now meets hold by +4.9 ps and
+that of ``g_lane[2].u_lane.u_lo`` by +1.4 ps. In the worst path at FF the
+delayed slot register is clocked at 183.6 ps (early arrival) and its SRAM at
+204.2 ps (late arrival), and only 15 ps of that comes back as common path:
+
+.. code-block:: text
+
+    181.5 ^ staging_clock_1/Y (BUFx6f_ASAP7_75t_R)
+    226.4 ^ g_lane[0].u_lane.u_config.g_slot[1].slot_data[10]$_DFF_P_/QN
+    252.1 v g_lane[0].u_lane.u_hi.u_sram.u_macro/wd_in[42]
+    204.2 ^ g_lane[0].u_lane.u_hi.u_sram.u_macro/clk
+      4.9   slack (MET)
+
+Most of the SRAM-input buffers that remain raise inputs that already meet
+hold up to the flow's 10 ps margin.
+
+Both columns come from the full flow on the same placed database. Hold
+buffers are counted with ``make hold-buffers``. Setup and hold after the
+clock tree stage are the final rows of the stage's repair report, and after
+the ECO stage the ``ECO start`` line of its log. Skew comes from
+``make skew`` on the final layout and its extraction, and the SRAM input
+setup from a timer session on the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before
+     - after
+   * - clock tree stage, hold buffers (scan, SRAM, functional)
+     - 59, 1002, 86 (1147)
+     - 61, 538, 87 (686)
+   * - clock tree stage, setup WNS at SS / hold WNS at FF
+     - +59.5 / +10.2 ps
+     - +56.4 / +10.2 ps
+   * - final layout, hold buffers on scan links
+     - 142
+     - 142
+   * - final layout, hold buffers at SRAM inputs
+     - 1100
+     - 660
+   * - SRAM-input buffers outside the pin channel
+     - 0
+     - 0
+   * - final layout, functional hold buffers
+     - 231
+     - 226
+   * - final layout, hold buffers in all
+     - 1473
+     - 1028
+   * - lane SRAMs, by macro (lane 0 hi, lo, lane 1 hi, lo, lane 2 hi, lo)
+     - 135, 342, 84, 183, 33, 323
+     - 171, 146, 66, 130, 17, 130
+   * - ECO stage, setup WNS at SS / hold WNS at FF
+     - +96.1 / +12.1 ps
+     - +70.5 / +11.8 ps
+   * - skew at SS, early / late arrivals
+     - 57.2 / 74.8 ps
+     - 55.6 / 72.8 ps
+   * - skew at FF, early / late arrivals
+     - 29.7 / 36.6 ps
+     - 30.4 / 38.9 ps
+   * - setup at SS, lane SRAM inputs
+     - +199.2 to +212.3 ps
+     - +189.7 to +210.7 ps
+   * - setup at SS, line buffer inputs
+     - +153.1 to +167.6 ps
+     - +116.0 to +129.4 ps
+
+The line buffers had no hold buffers before and have none now. Feeding the
+staging leaves only from the leaf itself, without the net ahead of the
+driver, moved 15 of the 21 leaves and gave 1071 hold buffers (674 at the
+SRAM inputs).
+
+The setup WNS at SS after the ECO stage fell from +96.1 to +70.5 ps. The
+worst path (``g_lane[1].u_lane.u_lo.partial[13][2]`` to ``state_min[19]``)
+has the same clock arrivals at both ends as before, within 1 ps, and its
+data arrives 50 ps later, so the loss comes from the cells and wires that
+repair and routing left along it, not from the clock. It does not start or
+end on a delayed register. The slot registers' own input paths keep
++396.9 ps of setup at SS.
+
+The sign-off slack and electrical checks (``signoff run --only
+slack,electrical``) pass on the new layout, with 79.5 ps of setup and
+11.6 ps of hold slack.
+
+What is left open. The 98 staging registers that also drive other logic
+were not moved, and the limit of 5 ps inside the latest register was not
+tuned. The shift-mode simulation, the equivalence check and the rest of
+sign-off were not run on this layout.
