@@ -15,14 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 under every row. M5 and M6 form a fine mesh that also
 # crosses the SRAMs, whose M4 supply pins it lands on. M7 to M9 form a coarse
 # mesh above the signal layers, and its M9 straps are the block's supply pins.
-# At a 5.4 um mesh and 21.6 um M7 straps the first routed layout dropped
-# 20 mV at SS, most of it in M5 and M6. Half those pitches keep the drop near
-# 8 mV for a few percent of the M5 to M7 tracks.
+# The block takes half of the 3% drop limit (10.5 mV), the chip's grid and
+# bumps the rest, and a third of the block's share is kept as margin, so
+# sign-off's drop must stay under 1.0%. M6 at 5.4 um reads 0.68% (4.75 mV on
+# VSS) against 0.54% at 2.7 um, and gives back 180 M6 tracks. Doubling the M7
+# pitch as well read 1.05%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 38.4 -offset 6.0
