@@ -222,7 +222,10 @@ foreach flops $chains chain $traced {
         set previous_leaf $leaf
         set previous [output_net $inst QN]
     }
+    set gate [$tail getInst]
+    $gate setDoNotTouch 0
     connect_pin $tail $previous
+    $gate setDoNotTouch 1
 }
 
 # Old link cells

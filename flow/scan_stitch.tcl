@@ -120,6 +120,10 @@ proc stitch_chain {block index units} {
     set out_net [odb::dbNet_create $block scan_out_net_$index]
     [$gate findITerm Y] connect $out_net
     $out connect $out_net
+
+    # Repair may otherwise remap the gate into a NAND and an inverter, and
+    # the chain traces after the tree look for the AND.
+    $gate setDoNotTouch 1
     return $flops
 }
 
