@@ -273,6 +273,52 @@ dict for {leaf registers} $leaves {
 }
 puts "Staging clock: $moved of [dict size $staging] staging registers delayed"
 
+# Late gated branches
+# The tree builder hangs small register groups, such as one table word, behind
+# an x1 clock gate and an x2 buffer. Once the SRAM and staging feeds load the
+# tree, those groups form the late end of the window, and routed wires widen
+# it by about 20 ps over this estimate, to 81 ps in one layout. Each leaf
+# whose registers arrive more than 50 ps after the earliest gets a stronger
+# driver, and so does the x1 gate in front of it. The staging feeds keep
+# their size, since their delay is meant.
+estimate_parasitics -placement
+set register_arrivals {}
+set register_first 1e9
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set register_first [expr {min($register_first, $arrival)}]
+    lappend register_arrivals [list $pin $arrival]
+}
+set db [ord::get_db]
+set late_drivers {}
+foreach entry $register_arrivals {
+    lassign $entry pin arrival
+    if {$arrival <= $register_first + 50.0} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set name [get_full_name [get_property $driver instance]]
+    if {[string match staging_clock_* $name]} continue
+    dict set late_drivers $name 1
+}
+set resized 0
+foreach name [dict keys $late_drivers] {
+    set inst [$block findInst $name]
+    set gate $inst
+    if {[regexp {^BUFx[23]_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> flavor]} {
+        $inst swapMaster [$db findMaster BUFx4f_ASAP7_75t_$flavor]
+        incr resized
+        set gate ""
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+        }
+    }
+    if {$gate ne "" && [string match ICGx1_* [[$gate getMaster] getName]]} {
+        $gate swapMaster [$db findMaster ICGx2_ASAP7_75t_R]
+        incr resized
+    }
+}
+puts "Late branches: [dict size $late_drivers] leaves after [format %.0f [expr {$register_first + 50.0}]] ps, $resized cells resized"
+
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] scan_restitch.tcl]
 global_connect
