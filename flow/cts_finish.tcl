@@ -324,6 +324,66 @@ source [file join [file dirname [info script]] scan_restitch.tcl]
 global_connect
 estimate_parasitics -placement
 
+# Port buffers
+# Sign-off wants a buffer between every port and the logic. Repair during
+# placement folded one into the logic behind it (haddr[0] in one layout), so
+# every signal port that meets logic directly gets a buffer back here, and
+# all port buffers are then kept out of later repair.
+proc port_buffer {block bterm master} {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    regsub -all {[][]} $name _ base
+    set buffer [odb::dbInst_create $block $master port_buffer_$base]
+    set inner [odb::dbNet_create $block port_buffer_${base}_net]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $inner
+            $load setDoNotTouch $kept
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set added {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {$direct} {
+        lappend added [$bterm getName]
+        port_buffer $block $bterm $port_master
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+}
+puts "Port buffers: [llength $added] added ([join $added {, }])"
+
 # Repair
 # Hold repair puts its buffers beside the pins that need them, so those in
 # front of the SRAM inputs stand in the pin channels.
