@@ -15,5 +15,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 015-incremental-eco,eco old stage,-14.1,,11.0,,0,18409,46682
 015-incremental-eco,eco,6.4,0,11.3,,0,18398,46565
 016-hub-defined-reads,synthesis,,,,,,16789,39916
-021-grid-fallout,route new grid,99.7,0,11.0,,0,,
-021-grid-fallout,route port buffers,84.9,0,10.4,,0,,
+021-grid-fallout,route new grid,99.7,0,11.0,,,,
+021-grid-fallout,route port buffers,84.9,0,10.4,,,,
