@@ -231,6 +231,42 @@ with the kit's SDFH flops, which have no asynchronous reset, so datapath flops
 have no reset and control flops use the synchronized reset. Chains 0 to 6
 hold ``clk`` flops and chain 7 holds ``hclk`` flops.
 
+Clock tree and hold
+-------------------
+
+``clk`` enters at the west edge and runs along a trunk of five BUFx16f
+buffers in the row band under the SRAMs to four taps, one per quarter of the
+strip, each 350 um of wire and five buffers from the root. The tree builder
+makes the rest below the taps and behind every clock gate, with the trunk
+held as it is. ``hclk`` has a tree of its own from its pin in the west
+column. The skew target for the core domain is 80 ps, counted over every
+register and SRAM clock pin of ``clk`` at one corner, with the derates.
+
+The SRAM views ask 50 ps of hold at every corner, while a staging register
+launches about 40 ps after its clock edge at FF, so with the SRAM and its
+staging registers clocked together every SRAM input would need a hold
+buffer. The skew target leaves about 70 ps to work with, and it is shared
+out as follows:
+
+- each SRAM has a clock gate of its own in its pin channel, hung on the
+  earliest tree net that keeps it no more than 70 ps ahead of the latest
+  register;
+- the staging registers that feed only SRAM inputs move behind a buffer of
+  their own, sized and placed so that their clock comes within 5 ps of the
+  latest register;
+- leaves that still arrive more than 50 ps after the earliest register get a
+  stronger driver, since routing widens the window by about 20 ps over the
+  estimate after the tree.
+
+The scan chains are stitched by location after the first placement and
+stitched again once the tree exists, so that neighbours on a chain share a
+clock leaf and the shift links need few hold buffers. Hold repair after the
+tree puts the remaining buffers beside the pins that need them, so those in
+front of the SRAM inputs stay in the pin channels. The routed layout has
+1,446 hold buffers, 172 on scan links, 820 at SRAM inputs (none outside the
+pin channels) and 454 on functional paths, against 3,793 in the first
+signed-off layout; its skew at SS is 74.9 ps late and 60.1 ps early.
+
 Memories
 --------
 
@@ -324,6 +360,47 @@ Signals route on M1 to M7. M8 and M9 carry power only, as a mesh whose M9
 straps are the block's supply pins. Stripes on the lower layers reach the
 standard-cell rails and the SRAMs' M4 supply pins. Static drop at the
 workload's power is at most 3% per rail, counting each SRAM at 2 mW.
+
+The 3% covers the whole path from the bumps, and the top's grid and bumps
+carry the current of all eight blocks, so the block takes half of it, 1.5%
+(10.5 mV), and its grid is sized to read no more than 1.0% at sign-off, a
+third of its share kept for busier stretches than the workload's average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - rails under every row
+   * - M5
+     - 0.12 um
+     - 2.7 um
+     - fine mesh, crosses the SRAMs and lands on their M4 pins
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - fine mesh
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - coarse mesh above the signal layers
+   * - M8
+     - 1.6 um
+     - 19.2 um
+     - coarse mesh
+   * - M9
+     - 1.6 um
+     - 38.4 um
+     - supply pins
+
+With M6 at 2.7 um the drop was 0.54% on VSS, and halving M7 as well read
+1.05%, over the line. The pitches above read 0.68% on the worst rail on the
+earlier layout and give back 180 of the 1,278 M6 tracks to signals.
 
 Changes from the first plan
 ---------------------------
