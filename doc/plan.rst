@@ -262,7 +262,7 @@ The scan chains are stitched by location after the first placement and
 stitched again once the tree exists, so that neighbours on a chain share a
 clock leaf and the shift links need few hold buffers. Hold repair after the
 tree puts the remaining buffers beside the pins that need them, so those in
-front of the SRAM inputs stay in the pin channels. The routed layout has
+front of the SRAM inputs stay in the pin channels. The layout signed off in run 022 has
 1,446 hold buffers, 172 on scan links, 820 at SRAM inputs (none outside the
 pin channels) and 454 on functional paths, against 3,793 in the first
 signed-off layout; its skew at SS is 74.9 ps late and 60.1 ps early.
@@ -400,7 +400,7 @@ third of its share kept for busier stretches than the workload's average.
 
 With M6 at 2.7 um the drop was 0.54% on VSS, and halving M7 as well read
 1.05%, over the line. The pitches above read 0.68% on the worst rail on the
-earlier layout and give back 180 of the 1,278 M6 tracks to signals.
+run 010 layout (run 017) and give back 180 of the 1,278 M6 tracks to signals.
 
 Changes from the first plan
 ---------------------------
