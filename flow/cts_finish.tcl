@@ -193,6 +193,15 @@ set leaf_index 0
 proc latest {registers} {
     tcl::mathfunc::max {*}[lmap inst $registers { arrival [$inst getName]/CLK }]
 }
+
+# A weak buffer on a leaf of 32 registers gives the latest arrival but also
+# the slowest edge: BUFx3 feeds read 106 ps at SS once routed and broke
+# sign-off's 60 ps clock slew limit at TT. Trials are held to 60 ps at SS on
+# this estimate, about the edge of the BUFx6f feeds once routed.
+set slew_limit 60.0
+proc slowest_edge {registers} {
+    tcl::mathfunc::max {*}[lmap inst $registers { get_property [get_pins [$inst getName]/CLK] slew_max }]
+}
 dict for {leaf registers} $leaves {
     set before [latest $registers]
     set leaf_name [$leaf getName]
@@ -240,7 +249,7 @@ dict for {leaf registers} $leaves {
                 $buffer setLocation [expr {round($driver_x + $share * ($center_x - $driver_x))}] [expr {round($driver_y + $share * ($center_y - $driver_y))}]
                 estimate_parasitics -placement
                 set arrival [latest $registers]
-                if {$arrival <= $late_limit && $arrival > $after} {
+                if {[slowest_edge $registers] <= $slew_limit && $arrival <= $late_limit && $arrival > $after} {
                     set best [list $source $master [$buffer getLocation]]
                     set after $arrival
                 }
