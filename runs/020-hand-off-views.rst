@@ -1,20 +1,19 @@
-020: hand-off views of the run 010 layout
-=========================================
+020: hand-off views of the final layout
+=======================================
 
-The views were built from the final layout of run 010 (``6_final.odb``,
-``.def``, ``.gds``, ``.v``, ``.spef`` and ``.sdc`` copied into the build
-folder, with make told that ``6_final.odb`` and ``6_final.gds`` are up to
-date), and then checked:
+The views were built by ``make views`` from the final layout, which the
+flow builds at commit 0271a7d, and then checked on a copy of that build with
+no stage rule in force:
 
 .. code-block:: text
 
-    make THREADS=4 -o .../6_final.odb -o .../6_final.gds \
-        views views-check views-check-bad lef-check lef-check-bad
+    make LAYOUT_AS_BUILT=1 THREADS=4 views-check lef-check views-check-bad lef-check-bad
 
 The GDS, netlist and SPEF are copies of the final layout files. The LEF
 abstract, both SDC files and both Liberty models are written by the router
 from the final database, each Liberty model in a session with its own corner
-alone and the port drivers left out. The whole run took about two minutes.
+alone and the port drivers left out. The four checks took about a minute.
+An earlier version of this record held the views of the run 010 layout.
 
 Liberty models against flat timing
 ----------------------------------
@@ -31,8 +30,10 @@ cell, so they are compared with the derates unset. A difference above 5 ps
 fails, which is half the block's hold slack at FF. Each arc is compared on
 both edges, 1,282 rows a corner.
 
-Every row passed at both corners. The worst difference is 1.0 ps at SS and
-0.6 ps at FF, both on late clock-to-output arcs. The tables give the worst row of each group.
+Every row passed at both corners. The worst difference is 1.0 ps at SS, on
+a late clock-to-output arc, and 2.4 ps at FF, on the falling ``rst_n`` setup
+arc to ``clk``. The tables give the worst row of each group, which is the row
+with the largest difference and, among equals, the first in the report.
 
 .. list-table:: SS, 0.63 V, 100 C
    :header-rows: 1
@@ -48,58 +49,58 @@ Every row passed at both corners. The worst difference is 1.0 ps at SS and
      - setup / hold
      - 140 / 140
      - ``in_tlast`` rise
-     - 13.3 / 222.8
-     - 13.3 / 222.8
+     - 11.8 / 201.4
+     - 11.8 / 201.4
      - 0.0 / 0.0
    * - LDPC decoder (``out_tready``)
      - setup / hold
      - 2 / 2
      - ``out_tready`` rise
-     - 57.0 / 221.1
-     - 57.0 / 221.1
+     - 28.4 / 221.7
+     - 28.5 / 221.7
      - 0.0 / 0.0
    * - AHB-Lite (``h*``)
      - setup / hold
      - 104 / 104
      - ``hready`` rise
-     - 311.2 / -77.3
-     - 311.1 / -77.3
-     - +0.1 / 0.0
+     - 197.8 / -33.8
+     - 197.6 / -33.8
+     - +0.2 / 0.0
    * - scan (``scan_in``)
      - setup / hold
      - 16 / 16
      - ``scan_in[7]`` rise
-     - 27.0 / 15.5
-     - 27.0 / 15.5
+     - -42.3 / 82.8
+     - -42.3 / 82.8
      - 0.0 / 0.0
    * - resets
      - setup
      - 6
      - ``hresetn`` rise
-     - 480.5
-     - 480.5
+     - 378.7
+     - 378.7
      - 0.0
    * - LDPC decoder (``out_*``, ``in_tready``)
      - clock to output, late / early
      - 84 / 84
-     - ``out_tdata[26]`` / ``in_tready`` rise
-     - 599.9 / 491.0
-     - 598.9 / 491.0
+     - ``out_tdata[32]`` fall / ``in_tready`` rise
+     - 579.3 / 512.2
+     - 578.4 / 512.2
      - +1.0 / 0.0
    * - AHB-Lite (``hrdata``, ``hreadyout``, ``hresp``)
      - clock to output, late / early
      - 68 / 68
-     - ``hrdata[29]`` / ``hreadyout`` rise
-     - 583.9 / 296.3
-     - 583.0 / 296.4
-     - +0.9 / -0.1
+     - ``hrdata[29]`` rise / ``hresp`` rise
+     - 440.5 / 328.3
+     - 440.1 / 328.6
+     - +0.4 / -0.3
    * - resets to outputs
      - late / early
      - 220 / 220
-     - ``hrdata[9]`` / ``hreadyout`` fall
-     - 411.8 / 350.9
-     - 411.1 / 351.1
-     - +0.7 / -0.2
+     - ``out_tdata[4]`` fall / ``hreadyout`` fall
+     - 318.2 / 323.7
+     - 317.6 / 323.8
+     - +0.6 / -0.2
 
 .. list-table:: FF
    :header-rows: 1
@@ -115,64 +116,64 @@ Every row passed at both corners. The worst difference is 1.0 ps at SS and
      - setup / hold
      - 140 / 140
      - ``in_tlast`` rise
-     - -12.3 / 149.6
-     - -12.3 / 149.6
+     - -27.1 / 139.2
+     - -27.1 / 139.2
      - 0.0 / 0.0
    * - LDPC decoder (``out_tready``)
      - setup / hold
      - 2 / 2
      - ``out_tready`` rise
-     - 16.0 / 143.1
-     - 16.0 / 143.1
+     - -12.0 / 142.3
+     - -12.0 / 142.3
      - 0.0 / 0.0
    * - AHB-Lite (``h*``)
      - setup / hold
      - 104 / 104
      - ``hready`` rise
-     - 143.4 / -29.8
-     - 143.4 / -29.8
+     - 102.7 / -12.8
+     - 102.6 / -12.8
      - +0.1 / 0.0
    * - scan (``scan_in``)
      - setup / hold
      - 16 / 16
      - ``scan_in[7]`` rise
-     - 4.9 / 16.6
-     - 4.9 / 16.6
+     - -25.5 / 46.2
+     - -25.5 / 46.2
      - 0.0 / 0.0
    * - resets
      - setup
      - 6
-     - ``hresetn`` rise
-     - 220.6
-     - 220.6
-     - 0.0
+     - ``rst_n`` fall, to ``clk``
+     - 217.4
+     - 214.9
+     - +2.4
    * - LDPC decoder (``out_*``, ``in_tready``)
      - clock to output, late / early
      - 84 / 84
-     - ``out_tvalid`` fall / ``in_tready`` rise
-     - 360.3 / 274.6
-     - 359.7 / 274.6
+     - ``out_tdata[34]`` fall / ``in_tready`` rise
+     - 330.2 / 287.5
+     - 329.7 / 287.5
      - +0.6 / 0.0
    * - AHB-Lite (``hrdata``, ``hreadyout``, ``hresp``)
      - clock to output, late / early
      - 68 / 68
-     - ``hrdata[31]`` / ``hreadyout`` rise
-     - 282.1 / 150.9
-     - 281.7 / 150.9
-     - +0.4 / 0.0
+     - ``hresp`` fall / ``hreadyout`` rise
+     - 228.2 / 156.2
+     - 228.0 / 156.3
+     - +0.2 / -0.1
    * - resets to outputs
      - late / early
      - 220 / 220
-     - ``hrdata[22]`` / ``hreadyout`` rise
-     - 223.6 / 176.9
-     - 223.2 / 176.9
-     - +0.4 / 0.0
+     - ``hrdata[30]`` rise / ``hreadyout`` rise
+     - 199.0 / 162.4
+     - 198.7 / 162.4
+     - +0.3 / 0.0
 
 The clock pins carry the insertion delay of the tree, the earliest and the
 latest register or SRAM clock pin without derate. They equal the flat
 arrivals to 0.1 ps.
 
-.. list-table:: clock insertion, rising edge (falling edge within 9 ps)
+.. list-table:: clock insertion, rising edge (falling edge within 11 ps)
    :header-rows: 1
 
    * - clock
@@ -181,15 +182,15 @@ arrivals to 0.1 ps.
      - min at FF
      - max at FF
    * - ``clk``
-     - 298.0 ps
-     - 370.1 ps
-     - 180.0 ps
-     - 216.1 ps
+     - 291.8 ps
+     - 377.3 ps
+     - 175.1 ps
+     - 219.0 ps
    * - ``hclk``
-     - 84.9 ps
-     - 92.2 ps
-     - 50.5 ps
-     - 54.6 ps
+     - 116.1 ps
+     - 123.5 ps
+     - 68.3 ps
+     - 73.3 ps
 
 No compared path passes through an SRAM, so no row is marked as an
 estimate. The SRAMs'
@@ -200,9 +201,11 @@ The reset ports need care at the top. The SDC bounds the paths from
 ``rst_n`` and ``hresetn`` by one period of the clock at their end, without
 clock latency. A Liberty setup arc can't leave the latency out, and the
 model counts the early latency at the register, so ``rst_n`` to ``clk``
-reads 468.1 ps at SS where the block's own bound needs 767.6 ps. The check
-compares these six arcs on the model's terms, and the top must keep its own
-``set_max_delay`` on both ports.
+reads 446.7 ps (rise) and 458.8 ps (fall) at SS. The block's own bound, timed
+flat at SS with the sign-off SDC, leaves the same path (to
+``u_reset_sync.u_second``) 811.5 ps of slack. The check compares these six
+arcs on the model's terms, and the top must keep its own ``set_max_delay``
+on both ports.
 
 Not compared: the two ``min_pulse_width`` and two ``minimum_period`` arcs,
 which are the registers' library limits. These ports have no arcs and are
@@ -211,17 +214,18 @@ listed in the report without a verdict: ``hburst``, ``hprot`` and
 held by case analysis, and ``scan_out``, which has no timed path in func
 mode. Both models are of func mode only.
 
-A model written with ``set_driving_cell`` left in gave the same values on
-this layout (0 of 1,282 rows off at SS), so leaving the drivers out changed
-nothing here. It stays as a guard against the driver's delay in every arc.
+On the run 010 layout a model written with ``set_driving_cell`` left in gave
+the same values (0 of 1,282 rows off at SS), so leaving the drivers out
+changed nothing there. It stays as a guard against the driver's delay in
+every arc, and this comparison was not repeated on the final layout.
 
 ``make views-check-bad`` raises every value of the SS model's ``hready``
 setup arc by 20 ps. The check fails on exactly its two rows:
 
 .. code-block:: text
 
-    setup_rising       hclk       hready               rise     331.2     311.1     +20.1  FAIL
-    setup_rising       hclk       hready               fall     348.6     328.5     +20.1  FAIL
+    setup_rising       hclk       hready               rise     217.8     197.6     +20.2  FAIL
+    setup_rising       hclk       hready               fall     231.9     211.7     +20.2  FAIL
     LIBERTY CHECK FAILED, SS: 2 of 1282 arcs outside 5.0 ps or not compared
 
 SDC views
@@ -231,7 +235,7 @@ Each SDC is written from the final database with the mode's SDC read after
 the tree, so every port budget carries ``-reference_pin`` on the register
 nearest the mean clock arrival. Neither file sources a file or reads an
 environment variable (a search for ``source``, ``env`` and
-``at_mean_arrival`` found nothing). Reading each written file in place of
+``at_mean_arrival`` found only the router's header comment). Reading each written file in place of
 the source SDC, with ``scripts/timing.tcl`` on the final layout and SPEF,
 gave these worst slacks:
 
@@ -242,21 +246,22 @@ gave these worst slacks:
      - source SDC, setup / hold
      - written SDC, setup / hold
    * - func, SS
-     - 54.0 / 23.0 ps
-     - 54.0 / 23.0 ps
+     - 76.3 / 30.6 ps
+     - 76.3 / 30.6 ps
    * - func, FF
-     - 249.2 / 11.0 ps
-     - 244.9 / 11.0 ps
+     - 274.6 / 10.4 ps
+     - 276.3 / 10.4 ps
    * - shift, SS
-     - 2,367.8 / 23.0 ps
-     - 2,367.8 / 23.0 ps
+     - 2,483.3 / 30.6 ps
+     - 2,483.3 / 30.6 ps
    * - shift, FF
-     - 2,657.6 / 11.0 ps
-     - 2,657.6 / 11.0 ps
+     - 2,688.2 / 10.4 ps
+     - 2,689.8 / 10.4 ps
 
 The written files are made with the SS libraries, so their reference pins
 are the registers nearest the SS mean. At FF the source SDC picks them
-again, and func setup differs by 4.3 ps. Hold is the same everywhere.
+again, and setup differs by 1.7 ps in func and 1.6 ps in shift. Hold is the
+same everywhere.
 
 LEF abstract
 ------------
@@ -266,11 +271,16 @@ LEF abstract
 from ``IO_PLACER_H`` and ``IO_PLACER_V`` in ``flow/config.mk``. It was
 written on its own rather than added to ``scripts/check_floorplan.tcl``,
 because that check reads the placed DEF in the open tools, while this one
-judges the abstract file itself. It passed:
+judges the abstract file itself. It passed on the final abstract:
 
 .. code-block:: text
 
     LEF CHECK PASSED: 229 signal pins, 2 supply pins, obstructions on M1 to M7, 0 faults
+
+The check requires obstructions on M1 to M7, and its line names only those.
+The final abstract obstructs M1 to M8 over the whole outline and leaves M9
+open except for the VDD and VSS pins, so the top may route on M9 between
+the straps. The run 010 abstract had obstructed M9 as well.
 
 ``make lef-check-bad`` moves ``in_tvalid`` from the north edge to the west
 edge on M4, and the check fails on that pin alone:
@@ -290,3 +300,5 @@ Not checked
   run searched them by hand.
 - The Liberty check reads the same SPEF that the models were written from,
   so it doesn't judge the extraction.
+- The M8 obstruction and the open M9 of the abstract. The check does not
+  look at either, and both were read from the LEF file by hand.
