@@ -74,3 +74,14 @@ the scan links, so this is the setup repair landing elsewhere on a changed
 netlist, and it stays met. Not checked here: routing, the final ECO, the
 shift simulation (``make scan-shift``) and the floorplan check, which reads
 the placed layout and so still sees the first stitch.
+
+Final layout
+------------
+
+On the final layout, which the flow builds at commit 0271a7d, ``make
+hold-buffers ODB_FILE=.../6_final.odb`` counts 172 hold buffers on scan
+links, 820 at SRAM inputs and 454 functional ones, 1,446 in all. The scan
+links thus keep about an eighth of the hold buffers, against 728 of 2,465 on
+the first stitch. ``scripts/scan_chains.py`` on that layout's ``6_final.v``
+finds all 8,704 scan flops in 8 whole chains of 1232, 1231, 1232, 1231, 1232,
+1231, 1232 and 83 flops.

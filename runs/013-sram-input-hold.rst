@@ -257,3 +257,33 @@ What is left open. The 98 staging registers that also drive other logic
 were not moved, and the limit of 5 ps inside the latest register was not
 tuned. The shift-mode simulation, the equivalence check and the rest of
 sign-off were not run on this layout.
+
+Final layout
+------------
+
+The final layout, which the flow builds at commit 0271a7d on the lighter
+grid of run 017, counts these hold buffers with ``make hold-buffers
+ODB_FILE=.../6_final.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - final layout (commit 0271a7d)
+     - hold buffers
+   * - on scan links
+     - 172
+   * - at SRAM inputs
+     - 820
+   * - SRAM-input buffers outside the pin channel
+     - 0
+   * - functional
+     - 454
+   * - in all
+     - 1,446
+   * - lane SRAMs, by macro (lane 0 hi, lo, lane 1 hi, lo, lane 2 hi, lo)
+     - 179, 168, 34, 124, 72, 243
+
+That is 418 more than the 1,028 of the layout above, most of them at the
+SRAM inputs (820 against 660) and among the functional buffers (454 against
+226). The line buffers again have none. The new placement was not traced
+further.
