@@ -8,10 +8,12 @@ on the south edge, and the AHB-Lite fabric, clocks, resets and scan enter on
 the west edge. The core runs on ``clk`` at 941 ps and the table interface on
 ``hclk`` at 2 ns.
 
-Every figure here names the run it comes from. They are taken from the
-signed-off layout of run 010. The layout is being rebuilt, so these figures
-will be replaced by those of the final run, and a top that is laid out now
-should read pin positions from the views rather than from this page.
+Every figure here names the run it comes from. Those marked 021 belong to
+the layout that the flow builds at commit 0271a7d, the last build of run
+021, and were read from its files with the project's own checks. Sign-off
+run 022 on that layout did not pass (its clocks check failed), so the power,
+drop and sign-off clock figures are still those of run 010. The views remain
+the reference for pin positions.
 
 Outline
 -------
@@ -30,13 +32,13 @@ Outline
      - 001, fixed at RTL freeze
    * - orientation of the views
      - R0, SRAMs along the north edge
-     - 010
+     - 021
    * - placed cells, utilization
      - 46,682, 58.0%
      - 010
    * - macros inside
      - three ``fakeram_256x64`` line buffers and six ``fakeram7_64x256``
-     - 010
+     - 021
 
 The block was built in R0. The top may mirror it, and the pin sides then
 move with it. Every side named below is the R0 side. The columns inside the
@@ -63,24 +65,26 @@ the order and the spans below change from run to run.
      - M5
      - ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``, ``in_tready``
        (71 pins)
-     - x = 140.35 to 153.02 um, over the line buffers in the hub
-     - 010
+     - x = 137.09 to 153.41 um, over the line buffers in the hub
+     - 021
    * - south
      - LDPC decoder
      - M5
      - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``,
        ``out_tready`` (42 pins)
      - x = 180.29 to 220.13 um, the middle of the strip
-     - 010
+     - 021
    * - west
      - AHB fabric, clock and reset sources, scan
      - M4
      - ``h*``, ``clk``, ``rst_n``, ``scan_*`` (116 pins)
      - y = 0.77 to 80.93 um
-     - 010
+     - 021
 
-The east edge has no pins. ``clk`` sits at y = 22.75 um and ``hclk`` at y = 9.50 um on the west edge
-(run 010). In functional use the top ties ``scan_en`` and ``scan_mode`` to 0.
+The spans give the lower left corner of each pin shape in the abstract. The
+east edge has no pins. ``clk`` sits at y = 22.56 um and ``hclk`` at
+y = 8.64 um on the west edge (run 021). In functional use the top ties
+``scan_en`` and ``scan_mode`` to 0.
 ``hburst``, ``hprot`` and ``htrans[0]`` are not used inside, and may be tied.
 Port meanings are in the interface (Cancan-SDE interface, section Ports).
 
@@ -130,12 +134,12 @@ M9 straps are the supply pins, VDD and VSS in pairs.
      - 11
      - 7.08 + 38.4 *k* um, *k* = 0 to 10 (7.08 to 391.08)
      - 1.071 to 80.739 um
-     - 010
+     - 021
    * - VDD
      - 11
      - 10.28 + 38.4 *k* um, *k* = 0 to 10 (10.28 to 394.28)
      - 1.071 to 80.739 um
-     - 010
+     - 021
 
 The straps end 1.07 um inside the die, so the top's grid lands on them from
 above. We expect horizontal top straps on the Pad layer across the block,
@@ -147,10 +151,12 @@ Routing over the block
 ----------------------
 
 The block uses M1 to M7 for signals and M8 and M9 for its grid, which also
-has stripes on M1, M2 and M5 to M7. The LEF abstract obstructs every layer from M1 to M9 over the
-whole outline, so the top routes no signal over the block. Top wires go
-around it, and only the Pad layer may cross it. The SRAMs are blocked in the
-abstract like everything else.
+has stripes on M1, M2 and M5 to M7. The LEF abstract obstructs M1 to M8 over
+the whole outline and leaves M9 open except for the VDD and VSS straps,
+which are the supply pins (run 021). The top may therefore route signals
+over the block on M9 between the straps, with the usual spacing to them,
+and on the Pad layer. Every layer below M9 is closed, SRAMs included, so
+any other top wire goes around the block.
 
 Clocks
 ------
@@ -182,7 +188,7 @@ clock latency. The top therefore needs no phase relation between the two
 and should not balance them against each other.
 
 Insertion delay is measured from the clock pin to every register and SRAM
-clock pin, on the extracted run 010 layout with the constraints' 5% derates.
+clock pin, on the extracted layout of commit 0271a7d with the constraints' 5% derates.
 The early figure takes the early derate and the late figure the late one.
 The mean is taken midway between early and late over the registers alone,
 which is the reference of the port budgets below.
@@ -199,32 +205,32 @@ which is the reference of the port budgets below.
      - run
    * - ``clk``
      - SS
-     - 292.3 to 337.2 ps
-     - 336.4 to 400.8 ps
-     - 334.7 ps
-     - 44.8 ps, 64.3 ps
-     - 010
+     - 286.4 to 346.5 ps
+     - 333.3 to 408.2 ps
+     - 340.8 ps
+     - 60.1 ps, 74.9 ps
+     - 021
    * - ``clk``
      - FF
-     - 175.3 to 198.3 ps
-     - 201.3 to 232.4 ps
-     - 200.9 ps
-     - 23.1 ps, 31.2 ps
-     - 010
+     - 170.6 to 201.5 ps
+     - 198.6 to 235.4 ps
+     - 203.5 ps
+     - 30.9 ps, 36.8 ps
+     - 021
    * - ``hclk``
      - SS
-     - 116.1 ps at the earliest
-     - 136.6 ps at the latest
-     - 126.5 ps
-     - 20.5 ps, earliest early against latest late
-     - 010
+     - 116.9 ps at the earliest
+     - 138.0 ps at the latest
+     - 127.3 ps
+     - 21.0 ps, earliest early against latest late
+     - 021
    * - ``hclk``
      - FF
-     - 60.5 ps at the earliest
-     - 71.4 ps at the latest
-     - 66.1 ps
-     - 10.9 ps, earliest early against latest late
-     - 010
+     - 67.9 ps at the earliest
+     - 80.7 ps at the latest
+     - 74.1 ps
+     - 12.7 ps, earliest early against latest late
+     - 021
 
 The block's skew target on ``clk`` is 80 ps. Sign-off's own skew figure is
 45.9 ps, with 34.4 ps of clock slew (run 010). When the top balances its
@@ -341,7 +347,8 @@ open and the reset synchronizers are bypassed. Each chain's last flop drives
 its ``scan_out`` through an AND with ``scan_mode``, so every ``scan_out`` is 0
 in functional use.
 
-The lengths below come from a trace of the final run 010 netlist. SDFH has
+The lengths below come from a trace of the final netlist (``6_final.v``)
+with ``scripts/scan_chains.py``. SDFH has
 only an inverting output, so a chain of odd length delivers its data
 inverted at ``scan_out``.
 
@@ -355,44 +362,44 @@ inverted at ``scan_out``.
      - run
    * - 0
      - ``clk``
-     - 1,231
-     - yes
-     - 010
-   * - 1
-     - ``clk``
      - 1,232
      - no
-     - 010
+     - 021
+   * - 1
+     - ``clk``
+     - 1,231
+     - yes
+     - 021
    * - 2
      - ``clk``
      - 1,232
      - no
-     - 010
+     - 021
    * - 3
      - ``clk``
-     - 1,232
-     - no
-     - 010
+     - 1,231
+     - yes
+     - 021
    * - 4
      - ``clk``
+     - 1,232
+     - no
+     - 021
+   * - 5
+     - ``clk``
      - 1,231
      - yes
-     - 010
-   * - 5
+     - 021
+   * - 6
      - ``clk``
      - 1,232
      - no
-     - 010
-   * - 6
-     - ``clk``
-     - 1,231
-     - yes
-     - 010
+     - 021
    * - 7
      - ``hclk``
      - 83
      - yes
-     - 010
+     - 021
 
 All 8,704 scan flops are in these eight chains. A full load takes 1,232
 shift cycles, 6.16 us at 200 MHz. The eight instances have 64 chains between
@@ -480,7 +487,7 @@ Hand-off views
    * - abstract
      - ``cancan_sde.lef``
      - outline, signal pins on M4 and M5, supply pins on M9, obstructions on
-       M1 to M9 over the whole outline
+       M1 to M8 over the whole outline
    * - netlist
      - ``cancan_sde.v``
      - the final netlist with the stitched chains
@@ -504,8 +511,8 @@ Not checked, and estimates
 
 - The SRAMs have typical-only Liberty views, so every timing and power
   figure through them is an estimate, even in the SS and FF models.
-- The Liberty models were not compared against the flat timing of the
-  block.
+- The Liberty models were compared against the flat timing of the block
+  only at their own corners and in func mode.
 - No top has yet been routed against the abstract, and no top grid has yet
   landed on the M9 pins.
 - Drop was judged at the block's pins only. The top's share of the 3% is
@@ -516,7 +523,6 @@ Not checked, and estimates
   rules that stock blocks also break were not judged (run 010).
 - The two reset-assertion crossings are accepted on their written reason and
   not verified.
-- The hold buffers on the scan links (about 2,300) and in front of the SRAM
-  inputs (1,085) are more than the plan expected.
-- The flow's ECO stage ends at -13.9 ps on ``scan_en`` into the scan-enable
-  pins of ``hclk`` flops at the func period, a path that neither mode has.
+- The final layout holds 1,446 hold buffers, 820 of them in front of the
+  SRAM inputs and 172 on the scan links (run 021). Why the lighter grid's
+  placement needs more than the layouts before it was not traced.
