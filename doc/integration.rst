@@ -188,8 +188,8 @@ clock latency. The top therefore needs no phase relation between the two
 and should not balance them against each other.
 
 Insertion delay is measured from the clock pin to every register and SRAM
-clock pin, on the extracted layout of commit 0271a7d with the constraints' 5% derates.
-The early figure takes the early derate and the late figure the late one.
+clock pin, on the extracted layout of commit 0271a7d with the constraints'
+5% derates. The early figure takes the early derate and the late figure the late one.
 The mean is taken midway between early and late over the registers alone,
 which is the reference of the port budgets below.
 

@@ -154,3 +154,12 @@ The chosen grid has not been routed: the drop was read on run 010's
 routing with straps removed, and timing, routing and DRC of a layout built
 with it come with the next full run. The drop is static at the workload's
 average power, and the SRAMs are black boxes whose power is an estimate.
+
+Final layout
+------------
+
+The layout that the flow builds at commit 0271a7d carries the chosen grid
+(M6 at 5.4 um), routed. Its static drop per rail is not recorded here.
+Sign-off run 022 read it, but that run failed its clocks check, so none of
+its figures is used. The block budget stays 1.0% (7 mV) per rail at
+sign-off, and the drop must be read again from a passing run.
