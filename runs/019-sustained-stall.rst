@@ -180,6 +180,10 @@ The window also counts cycles in which the engine has nothing to offer,
 such as those of the run's first segment, which is only stored. Over the
 21,033 cycles that the bursts drove, the random share would read 67.0%.
 
+The netlist rows are still those of run 010. Sign-off run 022 simulated the
+netlists of the layout that the flow builds at commit 0271a7d, but it failed
+its clocks check, so its gatesim logs are not used here.
+
 The figure recorded in ``runs/signoff.csv`` and quoted in the README
 (59.12, 59.1%) is still the old reading with the pulses included, until
 the next recorded sign-off run. The README's description of ``make test``
