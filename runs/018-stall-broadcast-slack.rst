@@ -2,10 +2,11 @@
 ===================================================
 
 Every figure below belongs to the final layout, which the flow builds at
-commit 0271a7d. ``make stall-slack-final LAYOUT_AS_BUILT=1`` ran
-``scripts/stall_slack.tcl`` on that layout's ``6_final.odb``,
-``6_final.spef`` and ``6_final.sdc``, with SS and FF in one session. An
-earlier draft of this record held the figures of the run 010 layout.
+commit 45cf96e and which sign-off run 022 judged. ``make stall-slack-final
+LAYOUT_AS_BUILT=1`` ran ``scripts/stall_slack.tcl`` on that layout's
+``6_final.odb``, ``6_final.spef`` and ``6_final.sdc``, with SS and FF in one
+session. Earlier drafts of this record held the figures of the run 010
+layout and then those of the layout of commit 0271a7d.
 
 The sources are ``u_skid.run_q``, which freezes every stage, the four
 configuration tables (``u_tables.g_up``, ``g_lo``, ``g_bl`` and
@@ -20,35 +21,35 @@ another register, the one with the worst hold at FF.
 .. code-block:: text
 
     group         regs  worst register                                         setup_SS  hold_SS setup_FF  hold_FF fanout  wire_um  cone
-    stall            1  setup u_skid.run_q$_SDFF_PP1_                             205.2     97.0    550.9     38.5      6      5.6   302
-        setup SS end  g_lane[2].u_lane.u_hi.u_sram.u_gate.u_icg/ENA
+    stall            1  setup u_skid.run_q$_SDFF_PP1_                             164.9     87.9    539.7     33.4      6      5.6   302
+        setup SS end  u_input.data_q[1][22]$_DFFE_PP_/D
         hold FF end   u_host.u_regs.wdata[26]$_DFFE_PP_/SI
-    up_table       256  setup u_host.u_regs.u_tables.g_up[7].word[3]$_DFF_P_      269.2     79.9    597.7     21.4      2     38.2     5
+    up_table       256  setup u_host.u_regs.u_tables.g_up[7].word[3]$_DFF_P_      254.6     79.3    598.2     20.7      2     37.9     5
         setup SS end  u_host.u_regs.ack_rdata[3]$_DFFE_PP_/D
         hold FF end   g_lane[0].u_lane.u_lo.metric[17][0]$_DFF_P_/SI
-    lo_table       256  setup u_host.u_regs.u_tables.g_lo[3].word[28]$_DFF_P_     330.4    114.7    643.9     49.6      7     21.1     5
-        setup SS end  g_lane[2].u_front.front_nl[12]$_DFF_P_/D
-        hold FF end   u_host.u_regs.u_tables.g_lo[3].word[4]$_DFF_P_/SI
-    lo_table       256  hold  u_host.u_regs.u_tables.g_lo[2].word[27]$_DFF_P_     412.5     58.1    678.1     24.1      9     12.1     5
-        setup SS end  g_lane[2].u_front.front_nl[11]$_DFF_P_/D
-        hold FF end   u_host.u_regs.u_tables.g_lo[3].word[11]$_DFF_P_/SI
-    bl_table       512  setup u_host.u_regs.u_tables.g_bl[8].word[5]$_DFF_P_      303.2    114.8    625.6     48.5      5     29.3     5
+    lo_table       256  setup u_host.u_regs.u_tables.g_lo[3].word[5]$_DFF_P_      330.4     78.4    631.5     31.6      7      8.5     5
+        setup SS end  u_host.u_regs.ack_rdata[5]$_DFFE_PP_/D
+        hold FF end   u_host.u_regs.u_tables.g_lo[1].word[3]$_DFF_P_/SI
+    lo_table       256  hold  u_host.u_regs.u_tables.g_lo[7].word[26]$_DFF_P_     495.3     79.9    711.2     30.9      5      4.4     5
+        setup SS end  u_host.u_regs.ack_rdata[26]$_DFFE_PP_/D
+        hold FF end   u_host.u_regs.u_tables.g_lo[7].word[29]$_DFF_P_/SI
+    bl_table       512  setup u_host.u_regs.u_tables.g_bl[8].word[5]$_DFF_P_      295.5    118.3    622.6     50.5      5     29.6     5
         setup SS end  g_lane[0].u_front.front_row[1]$_DFF_P_/D
         hold FF end   u_host.u_regs.u_tables.g_bl[8].word[0]$_DFF_P_/SI
-    bl_table       512  hold  u_host.u_regs.u_tables.g_bl[7].word[7]$_DFF_P_      421.1     64.5    674.5     23.7      5      6.5     5
+    bl_table       512  hold  u_host.u_regs.u_tables.g_bl[7].word[7]$_DFF_P_      405.4     64.1    668.6     23.8      5      6.8     5
         setup SS end  g_lane[1].u_front.front_row[1]$_DFF_P_/D
         hold FF end   u_host.u_regs.u_tables.g_bl[3].word[5]$_DFF_P_/SI
-    prior_table    192  setup u_host.u_regs.u_tables.g_prior[20].word[1]$_DFF_P_    296.3    110.4    616.4     46.9      8     19.1     5
+    prior_table    192  setup u_host.u_regs.u_tables.g_prior[15].word[0]$_DFF_P_    303.0     88.7    616.8     35.2      5      8.4     5
+        setup SS end  u_host.u_regs.ack_rdata[0]$_DFFE_PP_/D
+        hold FF end   u_host.u_regs.u_tables.g_prior[15].word[1]$_DFF_P_/SI
+    prior_table    192  hold  u_host.u_regs.u_tables.g_prior[8].word[1]$_DFF_P_    467.7     58.5    700.9     21.5      5     11.7     5
         setup SS end  u_host.u_regs.ack_rdata[1]$_DFFE_PP_/D
-        hold FF end   u_host.u_regs.u_tables.g_prior[20].word[3]$_DFF_P_/SI
-    prior_table    192  hold  u_host.u_regs.u_tables.g_prior[4].word[5]$_DFF_P_    423.4     71.0    666.1     21.8      3      4.8     5
-        setup SS end  u_host.u_regs.ack_rdata[5]$_DFFE_PP_/D
-        hold FF end   u_host.u_regs.u_tables.g_prior[3].word[0]$_DFF_P_/SI
-    lane_prior     144  setup g_lane[0].u_lane.transport_prior[37]$_DFF_P_        153.5     70.2    532.5     28.2      2      2.5    97
-        setup SS end  g_lane[0].u_lane.u_hi.base[35][0]$_DFF_P_/D
-        hold FF end   u_host.u_regs.u_tables.g_up[7].word[30]$_DFF_P_/SI
-    lane_prior     144  hold  g_lane[2].u_lane.transport_prior[35]$_DFF_P_        345.9     51.1    634.3     16.4      2      9.8    97
-        setup SS end  g_lane[2].u_lane.u_hi.base[30][0]$_DFF_P_/D
+        hold FF end   u_host.u_regs.u_tables.g_prior[25].word[1]$_DFF_P_/SI
+    lane_prior     144  setup g_lane[1].u_lane.transport_prior[42]$_DFF_P_        124.5     63.8    527.0     22.7      2      2.2    97
+        setup SS end  g_lane[1].u_lane.u_hi.base[62][0]$_DFF_P_/D
+        hold FF end   g_lane[1].u_lane.transport_prior[43]$_DFF_P_/SI
+    lane_prior     144  hold  g_lane[2].u_lane.transport_prior[35]$_DFF_P_        355.6     49.7    638.7     16.0      2      9.6    97
+        setup SS end  g_lane[2].u_lane.u_hi.base[31][0]$_DFF_P_/D
         hold FF end   g_lane[1].u_lane.u_lo.metric[39][0]$_DFF_P_/SI
 
 Slacks are in ps, the wire is the routed length of the register's output
@@ -60,7 +61,7 @@ endpoints), so the cone is the better measure of their reach. On the placed
 layout (``make stall-slack``) the wire column is the half perimeter of the
 net's pin bounding box, and the report says so in its first line.
 
-.. list-table:: Worst slack of each source, final layout (commit 0271a7d)
+.. list-table:: Worst slack of each source, final layout (commit 45cf96e)
    :header-rows: 1
 
    * - source
@@ -72,47 +73,49 @@ net's pin bounding box, and the report says so in its first line.
    * - ``run_q``
      - 1
      - +196.1 ps
-     - +205.2 ps
-     - +38.5 ps
+     - +164.9 ps
+     - +33.4 ps
      - 302
    * - ``g_up``
      - 256
      - +319.9 ps
-     - +269.2 ps
-     - +21.4 ps
+     - +254.6 ps
+     - +20.7 ps
      - 5
    * - ``g_lo``
      - 256
      - +372.9 ps
      - +330.4 ps
-     - +24.1 ps
+     - +30.9 ps
      - 5
    * - ``g_bl``
      - 512
      - +314.2 ps
-     - +303.2 ps
-     - +23.7 ps
+     - +295.5 ps
+     - +23.8 ps
      - 5
    * - ``g_prior``
      - 192
      - +364.3 ps
-     - +296.3 ps
-     - +21.8 ps
+     - +303.0 ps
+     - +21.5 ps
      - 5
    * - ``transport_prior``
      - 144
      - +142.8 ps
-     - +153.5 ps
-     - +16.4 ps
+     - +124.5 ps
+     - +16.0 ps
      - 97
 
 The placed figures come from ``make stall-slack LAYOUT_AS_BUILT=1`` on the
-same layout's ``3_place.odb``. The stall net's worst end is now the
-clock-gate enable of lane 2's upper SRAM (``u_hi.u_sram.u_gate``), where the
-run 010 layout had lane 0's read stage. Every worst hold end is a scan input
-of the next flop in the chain, because the flow's view times the shift
-paths. The lane priors keep the least hold at FF (+16.4 ps), which is still
-above the flow's 10 ps margin.
+same layout's ``3_place.odb``. Commit 45cf96e changed only the clock tree
+stage, so the placement is that of commit 0271a7d. On the placed layout the
+stall net's worst end is the clock-gate enable of lane 2's upper SRAM
+(``u_hi.u_sram.u_gate``), and once routed it is an input register of the
+stream (``u_input.data_q[1][22]``). Every worst hold end is a scan input of
+the next flop in the chain, because the flow's view times the shift paths.
+The lane priors keep the least setup at SS (+124.5 ps) and the least hold at
+FF (+16.0 ps), which is still above the flow's 10 ps margin.
 
 No exceptions
 -------------
