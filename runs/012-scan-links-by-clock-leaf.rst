@@ -78,10 +78,10 @@ the placed layout and so still sees the first stitch.
 Final layout
 ------------
 
-On the final layout, which the flow builds at commit 0271a7d, ``make
-hold-buffers ODB_FILE=.../6_final.odb`` counts 172 hold buffers on scan
-links, 820 at SRAM inputs and 454 functional ones, 1,446 in all. The scan
-links thus keep about an eighth of the hold buffers, against 728 of 2,465 on
-the first stitch. ``scripts/scan_chains.py`` on that layout's ``6_final.v``
-finds all 8,704 scan flops in 8 whole chains of 1232, 1231, 1232, 1231, 1232,
-1231, 1232 and 83 flops.
+On the final layout, which the flow builds at commit 45cf96e and which
+sign-off run 022 judged, ``make hold-buffers ODB_FILE=.../6_final.odb``
+counts 170 hold buffers on scan links, 754 at SRAM inputs and 481 functional
+ones, 1,405 in all. The scan links thus keep about an eighth of the hold
+buffers, against 728 of 2,465 on the first stitch. ``scripts/scan_chains.py``
+on that layout's ``6_final.v`` finds all 8,704 scan flops in 8 whole chains
+of 1232, 1231, 1232, 1231, 1232, 1231, 1232 and 83 flops.

@@ -261,29 +261,30 @@ sign-off were not run on this layout.
 Final layout
 ------------
 
-The final layout, which the flow builds at commit 0271a7d on the lighter
-grid of run 017, counts these hold buffers with ``make hold-buffers
-ODB_FILE=.../6_final.odb``:
+The final layout, which the flow builds at commit 45cf96e on the lighter
+grid of run 017 and which sign-off run 022 judged, counts these hold buffers
+with ``make hold-buffers ODB_FILE=.../6_final.odb``:
 
 .. list-table::
    :header-rows: 1
 
-   * - final layout (commit 0271a7d)
+   * - final layout (commit 45cf96e)
      - hold buffers
    * - on scan links
-     - 172
+     - 170
    * - at SRAM inputs
-     - 820
+     - 754
    * - SRAM-input buffers outside the pin channel
      - 0
    * - functional
-     - 454
+     - 481
    * - in all
-     - 1,446
+     - 1,405
    * - lane SRAMs, by macro (lane 0 hi, lo, lane 1 hi, lo, lane 2 hi, lo)
-     - 179, 168, 34, 124, 72, 243
+     - 180, 157, 38, 119, 45, 215
 
-That is 418 more than the 1,028 of the layout above, most of them at the
-SRAM inputs (820 against 660) and among the functional buffers (454 against
-226). The line buffers again have none. The new placement was not traced
-further.
+That is 377 more than the 1,028 of the layout above, most of them among the
+functional buffers (481 against 226) and at the SRAM inputs (754 against
+660). The staging feeds of this layout are held to a 60 ps clock edge at SS
+(run 021), and 606 of the 767 staging registers are still delayed. The line
+buffers again have none. The new placement was not traced further.
