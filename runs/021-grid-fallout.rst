@@ -105,3 +105,55 @@ netlist), and sign-off's slack and electrical checks. Its hold buffers are
 454 functional, 1,446 in all; the lighter grid's placement raised the
 functional and SRAM-input counts over the 1,028 of the run 013 layout, and
 that was not traced further.
+
+Clock slew of the staging feeds
+-------------------------------
+
+The full sign-off run on the layout of commit 0271a7d took 3,304 s and
+failed one check. Every other check passed, and the planted faults were
+caught 7 of 7:
+
+.. code-block:: text
+
+    FAIL  clocks       14 of 16 items passed, 1425 s
+            fail slew/func/TT: 67.13 ps (at most 60), g_lane[2].u_lane.u_config.g_slot[4].slot_data[15]$_DFF_P_/CLK; 96 of 8710 pins over
+            fail slew/shift/TT: 67.13 ps (at most 60), g_lane[2].u_lane.u_config.g_slot[4].slot_data[15]$_DFF_P_/CLK; 96 of 8710 pins over
+
+The worst pin belongs to a slot register, one of the staging registers in
+front of the lane SRAMs (run 013). The trials that delay the staging leaves
+kept the latest arrival within its limit and looked at nothing else, so on
+leaves of 32 registers they chose BUFx3 feeds, whose edge reads 106 ps at SS
+once routed.
+
+``flow/cts_finish.tcl`` now also rejects every trial whose slowest register
+clock edge exceeds 60 ps at SS on the placement estimate (commit 45cf96e).
+That leaves BUFx6f feeds on those leaves, at 62.4 ps at SS routed, and 606
+of the 767 staging registers are still delayed. The layout was built again
+from the clock tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - setup SS (ECO start)
+     - hold FF (ECO start)
+     - skew SS late / early
+     - skew FF late / early
+     - hold buffers (scan, SRAM, functional)
+   * - port buffers (commit 0271a7d)
+     - +84.9 ps
+     - +10.4 ps
+     - 74.9 / 60.1 ps
+     - 36.8 / 30.9 ps
+     - 172, 820, 454 (1,446)
+   * - staging feeds held to 60 ps (commit 45cf96e)
+     - +55.7 ps
+     - +10.0 ps
+     - 75.5 / 59.4 ps
+     - 40.7 / 32.5 ps
+     - 170, 754, 481 (1,405)
+
+Setup at the ECO start fell by 29 ps, which was not traced further.
+``signoff run --only slack,electrical,clocks`` passed all three checks on
+the new layout, with +52.9 ps of setup and +10.4 ps of hold slack, and the
+slowest register clock edge at TT now reads 41.0 ps.

@@ -17,3 +17,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 016-hub-defined-reads,synthesis,,,,,,16789,39916
 021-grid-fallout,route new grid,99.7,0,11.0,,,,
 021-grid-fallout,route port buffers,84.9,0,10.4,,,,
+021-grid-fallout,route staging slew,55.7,0,10.0,,,,
