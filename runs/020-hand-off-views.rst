@@ -2,8 +2,8 @@
 =======================================
 
 The views were built by ``make views`` from the final layout, which the
-flow builds at commit 0271a7d, and then checked on a copy of that build with
-no stage rule in force:
+flow builds at commit 45cf96e and which sign-off run 022 judged, and then
+checked on a copy of that build with no stage rule in force:
 
 .. code-block:: text
 
@@ -12,8 +12,9 @@ no stage rule in force:
 The GDS, netlist and SPEF are copies of the final layout files. The LEF
 abstract, both SDC files and both Liberty models are written by the router
 from the final database, each Liberty model in a session with its own corner
-alone and the port drivers left out. The four checks took about a minute.
-An earlier version of this record held the views of the run 010 layout.
+alone and the port drivers left out. The four checks took about a minute
+and a half. Earlier versions of this record held the views of the run 010
+layout and then those of the layout of commit 0271a7d.
 
 Liberty models against flat timing
 ----------------------------------
@@ -30,9 +31,8 @@ cell, so they are compared with the derates unset. A difference above 5 ps
 fails, which is half the block's hold slack at FF. Each arc is compared on
 both edges, 1,282 rows a corner.
 
-Every row passed at both corners. The worst difference is 1.0 ps at SS, on
-a late clock-to-output arc, and 2.4 ps at FF, on the falling ``rst_n`` setup
-arc to ``clk``. The tables give the worst row of each group, which is the row
+Every row passed at both corners. The worst difference is 1.0 ps at SS and
+0.6 ps at FF, both on a late clock-to-output arc of ``out_tdata``. The tables give the worst row of each group, which is the row
 with the largest difference and, among equals, the first in the report.
 
 .. list-table:: SS, 0.63 V, 100 C
@@ -49,57 +49,57 @@ with the largest difference and, among equals, the first in the report.
      - setup / hold
      - 140 / 140
      - ``in_tlast`` rise
-     - 11.8 / 201.4
-     - 11.8 / 201.4
+     - 22.8 / 206.1
+     - 22.8 / 206.1
      - 0.0 / 0.0
    * - LDPC decoder (``out_tready``)
      - setup / hold
      - 2 / 2
      - ``out_tready`` rise
-     - 28.4 / 221.7
-     - 28.5 / 221.7
+     - 42.4 / 217.8
+     - 42.4 / 217.8
      - 0.0 / 0.0
    * - AHB-Lite (``h*``)
      - setup / hold
      - 104 / 104
      - ``hready`` rise
-     - 197.8 / -33.8
-     - 197.6 / -33.8
+     - 204.4 / -41.4
+     - 204.3 / -41.4
      - +0.2 / 0.0
    * - scan (``scan_in``)
      - setup / hold
      - 16 / 16
      - ``scan_in[7]`` rise
-     - -42.3 / 82.8
-     - -42.3 / 82.8
+     - -36.2 / 77.3
+     - -36.2 / 77.3
      - 0.0 / 0.0
    * - resets
      - setup
      - 6
      - ``hresetn`` rise
-     - 378.7
-     - 378.7
+     - 379.2
+     - 379.2
      - 0.0
    * - LDPC decoder (``out_*``, ``in_tready``)
      - clock to output, late / early
      - 84 / 84
      - ``out_tdata[32]`` fall / ``in_tready`` rise
-     - 579.3 / 512.2
-     - 578.4 / 512.2
+     - 576.0 / 543.6
+     - 575.1 / 543.6
      - +1.0 / 0.0
    * - AHB-Lite (``hrdata``, ``hreadyout``, ``hresp``)
      - clock to output, late / early
      - 68 / 68
      - ``hrdata[29]`` rise / ``hresp`` rise
-     - 440.5 / 328.3
-     - 440.1 / 328.6
+     - 441.0 / 329.4
+     - 440.6 / 329.8
      - +0.4 / -0.3
    * - resets to outputs
      - late / early
      - 220 / 220
-     - ``out_tdata[4]`` fall / ``hreadyout`` fall
-     - 318.2 / 323.7
-     - 317.6 / 323.8
+     - ``hrdata[5]`` rise / ``hreadyout`` fall
+     - 403.6 / 331.9
+     - 403.1 / 332.1
      - +0.6 / -0.2
 
 .. list-table:: FF
@@ -116,57 +116,57 @@ with the largest difference and, among equals, the first in the report.
      - setup / hold
      - 140 / 140
      - ``in_tlast`` rise
-     - -27.1 / 139.2
-     - -27.1 / 139.2
+     - -21.0 / 140.8
+     - -21.0 / 140.8
      - 0.0 / 0.0
    * - LDPC decoder (``out_tready``)
      - setup / hold
      - 2 / 2
      - ``out_tready`` rise
-     - -12.0 / 142.3
-     - -12.0 / 142.3
+     - -2.5 / 140.0
+     - -2.5 / 140.0
      - 0.0 / 0.0
    * - AHB-Lite (``h*``)
      - setup / hold
      - 104 / 104
      - ``hready`` rise
-     - 102.7 / -12.8
-     - 102.6 / -12.8
+     - 103.9 / -14.2
+     - 103.8 / -14.2
      - +0.1 / 0.0
    * - scan (``scan_in``)
      - setup / hold
      - 16 / 16
      - ``scan_in[7]`` rise
-     - -25.5 / 46.2
-     - -25.5 / 46.2
+     - -20.8 / 42.0
+     - -20.8 / 42.0
      - 0.0 / 0.0
    * - resets
      - setup
      - 6
-     - ``rst_n`` fall, to ``clk``
-     - 217.4
-     - 214.9
-     - +2.4
+     - ``hresetn`` rise
+     - 180.7
+     - 180.7
+     - 0.0
    * - LDPC decoder (``out_*``, ``in_tready``)
      - clock to output, late / early
      - 84 / 84
      - ``out_tdata[34]`` fall / ``in_tready`` rise
-     - 330.2 / 287.5
-     - 329.7 / 287.5
+     - 331.9 / 293.3
+     - 331.3 / 293.3
      - +0.6 / 0.0
    * - AHB-Lite (``hrdata``, ``hreadyout``, ``hresp``)
      - clock to output, late / early
      - 68 / 68
-     - ``hresp`` fall / ``hreadyout`` rise
-     - 228.2 / 156.2
-     - 228.0 / 156.3
+     - ``hreadyout`` fall / ``hreadyout`` rise
+     - 266.0 / 161.0
+     - 265.8 / 161.1
      - +0.2 / -0.1
    * - resets to outputs
      - late / early
      - 220 / 220
-     - ``hrdata[30]`` rise / ``hreadyout`` rise
-     - 199.0 / 162.4
-     - 198.7 / 162.4
+     - ``hrdata[29]`` rise / ``hreadyout`` rise
+     - 191.3 / 167.3
+     - 191.0 / 167.3
      - +0.3 / 0.0
 
 The clock pins carry the insertion delay of the tree, the earliest and the
@@ -182,15 +182,15 @@ arrivals to 0.1 ps.
      - min at FF
      - max at FF
    * - ``clk``
-     - 291.8 ps
-     - 377.3 ps
-     - 175.1 ps
-     - 219.0 ps
+     - 291.3 ps
+     - 376.2 ps
+     - 174.7 ps
+     - 221.5 ps
    * - ``hclk``
-     - 116.1 ps
-     - 123.5 ps
-     - 68.3 ps
-     - 73.3 ps
+     - 115.6 ps
+     - 122.9 ps
+     - 68.1 ps
+     - 73.0 ps
 
 No compared path passes through an SRAM, so no row is marked as an
 estimate. The SRAMs'
@@ -201,9 +201,9 @@ The reset ports need care at the top. The SDC bounds the paths from
 ``rst_n`` and ``hresetn`` by one period of the clock at their end, without
 clock latency. A Liberty setup arc can't leave the latency out, and the
 model counts the early latency at the register, so ``rst_n`` to ``clk``
-reads 446.7 ps (rise) and 458.8 ps (fall) at SS. The block's own bound, timed
+reads 476.7 ps (rise) and 479.4 ps (fall) at SS. The block's own bound, timed
 flat at SS with the sign-off SDC, leaves the same path (to
-``u_reset_sync.u_second``) 811.5 ps of slack. The check compares these six
+``u_reset_sync.u_second``) 823.8 ps of slack. The check compares these six
 arcs on the model's terms, and the top must keep its own ``set_max_delay``
 on both ports.
 
@@ -224,8 +224,8 @@ setup arc by 20 ps. The check fails on exactly its two rows:
 
 .. code-block:: text
 
-    setup_rising       hclk       hready               rise     217.8     197.6     +20.2  FAIL
-    setup_rising       hclk       hready               fall     231.9     211.7     +20.2  FAIL
+    setup_rising       hclk       hready               rise     224.4     204.3     +20.2  FAIL
+    setup_rising       hclk       hready               fall     237.1     216.9     +20.2  FAIL
     LIBERTY CHECK FAILED, SS: 2 of 1282 arcs outside 5.0 ps or not compared
 
 SDC views
@@ -246,22 +246,22 @@ gave these worst slacks:
      - source SDC, setup / hold
      - written SDC, setup / hold
    * - func, SS
-     - 76.3 / 30.6 ps
-     - 76.3 / 30.6 ps
+     - 54.6 / 32.8 ps
+     - 54.6 / 32.8 ps
    * - func, FF
-     - 274.6 / 10.4 ps
-     - 276.3 / 10.4 ps
+     - 277.6 / 10.0 ps
+     - 276.5 / 10.0 ps
    * - shift, SS
-     - 2,483.3 / 30.6 ps
-     - 2,483.3 / 30.6 ps
+     - 2,461.6 / 32.8 ps
+     - 2,461.6 / 32.8 ps
    * - shift, FF
-     - 2,688.2 / 10.4 ps
-     - 2,689.8 / 10.4 ps
+     - 2,687.6 / 10.0 ps
+     - 2,686.5 / 10.0 ps
 
 The written files are made with the SS libraries, so their reference pins
 are the registers nearest the SS mean. At FF the source SDC picks them
-again, and setup differs by 1.7 ps in func and 1.6 ps in shift. Hold is the
-same everywhere.
+again, and setup differs by 1.1 ps in both modes. Hold is the same
+everywhere.
 
 LEF abstract
 ------------
