@@ -18,3 +18,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021-grid-fallout,route new grid,99.7,0,11.0,,,,
 021-grid-fallout,route port buffers,84.9,0,10.4,,,,
 021-grid-fallout,route staging slew,55.7,0,10.0,,,,
+022-signoff,signoff,52.9,0,10.4,,0,,43542
