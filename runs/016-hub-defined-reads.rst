@@ -107,6 +107,8 @@ because the new selects add lines that the bench covers. Synthesis gives
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; the golden powers up in whatever state serves; control_rule: off (glitches on clocks and resets are not looked for); ...; boxes, compared at their pins alone: 9
 
-Not checked: the layout was not built again from the new netlist, so
-placement, routing, the equivalence of the placed and routed netlists and
-the sign-off of the layout still stand on the netlist of run 010.
+At the time of this run the layout was not yet built again from the new
+netlist. It has been since: the placed netlist is proven equal to the RTL
+without x as don't-care in every CI run (``make equivalence``), and the
+routed netlist of the final layout in run 022 (``make equivalence-final``,
+EQUIVALENT, exit 0), whose sign-off also passed.
