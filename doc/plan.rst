@@ -253,7 +253,8 @@ out as follows:
   register;
 - the staging registers that feed only SRAM inputs move behind a buffer of
   their own, sized and placed so that their clock comes within 5 ps of the
-  latest register;
+  latest register, with its edge held to 60 ps at SS, since sign-off limits
+  clock slew to 60 ps at TT;
 - leaves that still arrive more than 50 ps after the earliest register get a
   stronger driver, since routing widens the window by about 20 ps over the
   estimate after the tree.
@@ -263,9 +264,9 @@ stitched again once the tree exists, so that neighbours on a chain share a
 clock leaf and the shift links need few hold buffers. Hold repair after the
 tree puts the remaining buffers beside the pins that need them, so those in
 front of the SRAM inputs stay in the pin channels. The layout signed off in run 022 has
-1,446 hold buffers, 172 on scan links, 820 at SRAM inputs (none outside the
-pin channels) and 454 on functional paths, against 3,793 in the first
-signed-off layout; its skew at SS is 74.9 ps late and 60.1 ps early.
+1,405 hold buffers, 170 on scan links, 754 at SRAM inputs (none outside the
+pin channels) and 481 on functional paths, against 3,793 in the first
+signed-off layout; its skew at SS is 75.5 ps late and 59.4 ps early.
 
 Memories
 --------
