@@ -19,3 +19,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021-grid-fallout,route port buffers,84.9,0,10.4,,,,
 021-grid-fallout,route staging slew,55.7,0,10.0,,,,
 022-signoff,signoff,52.9,0,10.4,,0,,43542
+023-release,signoff release,52.9,0,10.4,,0,,43542

@@ -10,34 +10,36 @@ clock.
 
 ![routed layout](runs/cancan_sde_routed.png)
 
-The picture is the routed layout of run 010: the nine SRAMs sit along the
+The picture is the routed layout of run 022: the nine SRAMs sit along the
 north edge, three line buffers in the hub and two likelihood SRAMs in each
 lane column, with the clock trunk along the strip below them.
 
 ## Targets and results
 
-Status: **signed off.** The whole sign-off run (`signoff run
-signoff/cancan_sde.toml`, both modes, every corner) gives SIGNOFF PASS on the
-routed layout of run 010, from RTL commit a7e5c02; its figures are in
-`runs/signoff.csv`. Figures that depend on the SRAMs rest on their
-typical-only views and are estimates.
+Status: **signed off, release 1.0.** `make signoff` from a clean checkout of
+commit 45cf96e rebuilt the block to GDS and views, every own check
+passed, and the whole sign-off run (`signoff run signoff/cancan_sde.toml`,
+both modes, every corner, the project's faults planted) gave SIGNOFF PASS;
+its figures are recorded in `runs/signoff.csv` (run 022). The release run
+(`--release`, run 023) passed with nothing open. Figures that depend on the
+SRAMs rest on their typical-only views and are estimates.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +67.0 ps at SS, hold +10.4 ps at FF, func; shift +2,384.8 / +10.4 ps | sign-off, run 010 |
-| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes | sign-off, run 010 |
-| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 | bench `+test=workload` |
-| latency, above beat to LLRs | at most 18 cycles | 15 | bench `+test=workload` |
-| ready low in a bit-exact stall run | at least 30% of cycles | 59.1%, no cell lost or repeated | bench `+test=stall30` |
-| stall and broadcast slack, no multicycle path | at least 0 | +117.2 ps (lane priors), +174.1 ps (`run_q`) at SS, routed; hold +15.1 ps at FF | `make stall-slack-final`, run 009 |
-| skew in the core domain | at most 80 ps | 64.3 ps late, 44.8 ps early at SS; 31.2 ps at FF | `make skew`, run 010 layout |
-| static IR drop, SRAMs at 2 mW | at most 3% per rail | VDD 0.485%, VSS 0.536% at 42.6 mW | sign-off, run 010 |
-| SLVT share | at most 32% of cells | 3.3% (1,528 of 46,682) | final netlist, run 010 |
-| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 | sign-off routing, floorplan check |
-| outline | 5:1 at 54% from the first synthesis | 398.25 x 79.65 um core at 53.7% | runs 001, 008 |
-| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 46,682 placed after routing (39,257 synthesized) | runs 004, 010 |
-| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass | sign-off, run 010 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.5% lines, 95.2% branches; 100% and 100% | sign-off |
+| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps | sign-off, run 022, 45cf96e |
+| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes | sign-off, run 022, 45cf96e |
+| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 | bench `+test=workload`, run 022, 45cf96e |
+| latency, above beat to LLRs | at most 18 cycles | 15 | bench `+test=workload`, run 022, 45cf96e |
+| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists | bench `+test=stall30`, runs 019 and 022, 45cf96e |
+| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF | `make stall-slack-final`, run 018, 45cf96e |
+| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF | `make skew`, run 022 layout, 45cf96e |
+| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW | sign-off, run 022, 45cf96e |
+| SLVT share | at most 32% of cells | 0.4% (165 of 43,542) | final netlist, run 022, 45cf96e |
+| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 | sign-off routing, floorplan check, run 022 |
+| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core | runs 001, 008; sign-off goals, run 022 |
+| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) | runs 004, 022, 45cf96e |
+| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass | sign-off, run 022, 45cf96e |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% | sign-off, run 022, 45cf96e |
 
 The design is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply; sign-off's timing is already flat.
@@ -50,9 +52,9 @@ across a hierarchy does not apply; sign-off's timing is already flat.
 | `tb/` | the self-checking testbench, the reference model, and behavioral models of both SRAM macros |
 | `tests/` | the four-state and scan shift benches, and bad inputs that show each own check failing (`tests/cases/`) |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap and stitching, clock tree, routing, ECO |
-| `scripts/` | own checks and helpers: stall and broadcast slack, skew, timing, floorplan check, scan chain trace, outline, views and their Liberty and LEF checks, picture |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap, stitching and re-stitching, clock tree, routing, ECO |
+| `scripts/` | own checks and utilities: stall and broadcast slack, skew, hold buffers by kind, timing, floorplan check, scan chain trace, outline, views and their Liberty and LEF checks, picture |
+| `signoff/` | sign-off configuration, with the own checks' faults, and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review, the integration notes for the top |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, equivalence and simulation programs; see `tools/README.rst` |
@@ -65,23 +67,27 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (run by `.ci/run`): sign-off's bench, coverage and mutants on the RTL, the flow through placement, equivalence of the placed netlist, the floorplan and stall-slack checks with their bad inputs, and sign-off's early check on the placed layout |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stage by stage, under `build/flow` |
+| `make test` | the test command (run by `.ci/run`): sign-off's bench, coverage and mutants on the RTL; the flow through placement, equivalence of the placed netlist, the floorplan, stall-slack and stall-run checks with their bad inputs and sign-off's early check; then the flow to GDS and views, skew, the view checks, the scan shift and four-state checks, each with its bad input, and the ECO stage's and hold count's bad cases |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, under `build/flow` |
 | `make views`, `make views-check`, `make lef-check` | hand-off views and their checks (see below) |
-| `make stall-slack`, `make skew`, `make timing` | slack of the stall and broadcast nets, skew in the core domain, timing by mode and corner |
+| `make stall-slack`, `make stall-slack-final`, `make skew`, `make timing` | slack of the stall and broadcast nets (placed, routed), skew in the core domain, timing by mode and corner |
+| `make hold-buffers ODB_FILE=...` | hold buffers of a layout by the kind of path they serve, and those outside the SRAM pin channels |
 | `make check-floorplan` | placed design and settings against the floorplan and scan targets |
-| `make xcheck`, `make scan-shift` | four-state reset check, and a pattern through every scan chain of the final netlist |
+| `make xcheck`, `make scan-shift`, `make stall-run` | four-state reset check, a pattern through every scan chain of the final netlist, and the stall run in the simulator (`STALL_SEED=N`) |
 | `make equivalence`, `make equivalence-final` | placed and routed netlists against the RTL |
-| `make signoff` | every stage to GDS and views, the whole sign-off (`signoff run signoff/cancan_sde.toml`), then the own checks of what it does not measure |
+| `make signoff` | every stage to GDS and views, the own checks of what sign-off does not measure, then the whole sign-off (`signoff run signoff/cancan_sde.toml`); `SIGNOFF_ARGS=--record` or `--release` is passed on |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
-inputs changes.
+inputs changes. With `LAYOUT_AS_BUILT=1` no stage has a rule, so a check
+takes the layout as it stands; sign-off's planted faults run the own checks
+this way.
 
 ## Hand-off views
 
-The views for the top are built from the final layout files of the flow
-(`6_final.*` under `build/flow/results/asap7/cancan_sde/base`) into
-`build/flow/views`:
+The views for the top are built from the signed-off database, the final
+layout files of the flow (`6_final.*` under
+`build/flow/results/asap7/cancan_sde/base`), into `build/flow/views`. None
+of them is committed.
 
     make views views-check lef-check
 
@@ -90,7 +96,7 @@ The views for the top are built from the final layout files of the flow
 | `cancan_sde.gds` | layout | copy of the final GDS |
 | `cancan_sde.v` | netlist | copy of the final netlist |
 | `cancan_sde.spef` | parasitics | copy of the final extraction |
-| `cancan_sde.lef` | abstract: pins, supply pins on M9, obstructions over M1 to M7 | final database, written by the router |
+| `cancan_sde.lef` | abstract: pins, supply pins on M9, obstructions over M1 to M8, M9 open but for the supply straps | final database, written by the router |
 | `cancan_sde_func.sdc`, `cancan_sde_shift.sdc` | constraints of each mode, every value resolved and each port budget tied to the register nearest the mean clock arrival | final database with the mode's SDC read, written by the router with the SS libraries |
 | `cancan_sde_SS.lib`, `cancan_sde_FF.lib` | timing model of the block at one corner, func mode | final database and extraction with the func SDC, one corner in each session, port drivers left out |
 
@@ -98,41 +104,79 @@ The views for the top are built from the final layout files of the flow
 timing of the same paths on the final layout at that corner, and fails on a
 difference above 5 ps or on an arc it can't compare. `make lef-check` checks
 that every signal pin of the abstract sits on the side and layer that
-`flow/pins.tcl` and `flow/config.mk` give it. `make views-check-bad` and
+`flow/pins.tcl` and `flow/config.mk` give it, that the supply pins are on
+M9 and that M1 to M7 are obstructed. `make views-check-bad` and
 `make lef-check-bad` run each check on a spoiled copy (one arc shifted by
-20 ps, one pin moved to the west edge) and must see it fail. The delay arcs
-of the models carry no on-chip variation derate, since the top derates the
-model as a cell, while the setup and hold arcs carry it. The setup arcs of
-`rst_n` and `hresetn` count the clock latency at the register, which the
-block's own bound on them leaves out, so the top keeps its own
-`set_max_delay` on those ports. The figures on the run 010 layout are in
-the run record "020: hand-off views of the run 010 layout".
+20 ps, one pin moved to the west edge) and must see it fail; sign-off plants
+the same two faults. The delay arcs of the models carry no on-chip
+variation derate, since the top derates the model as a cell, while the
+setup and hold arcs carry it. The setup arcs of `rst_n` and `hresetn` count
+the clock latency at the register, which the block's own bound on them
+leaves out, so the top keeps its own `set_max_delay` on those ports. The
+figures on the final layout are in the run record "020: hand-off views".
+The top's side of the hand-off is in the integration notes (Cancan-SDE
+integration notes).
+
+## Release 1.0
+
+Release 1.0 is built from commit 6db0f42. The release run, run 023, ran
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of it: every stage
+was rebuilt, the views written, the own checks passed, and the whole
+sign-off passed the release bars with nothing open and every figure equal
+to the record of run 022. 6db0f42 differs from 45cf96e, the commit of run
+022, only in run records and documents, so both build the same layout. The
+hand-off views are built with `make views` as above; later commits change
+only documents.
+
+What stays open at the release:
+
+- The SRAMs have typical-only Liberty views, so every figure through them,
+  SRAM power and the Liberty arcs that end at them included, is an
+  estimate.
+- The items under "Open, and known weaknesses" below.
 
 ## RTL freeze
 
-The RTL is frozen at commit a7e5c02 (run 008). A later change to `rtl/`
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit a7e5c02 (run 008). It changed once since, at
+commit 80485e1, where the equivalence report showed the hub's reads at an
+unused role index to be x (run 016); the RTL is frozen again there. A later
+change to `rtl/` needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
 Closed: specification, reference model, full-size RTL, testbench with eleven
 runs (every design-review finding covered), constraints in both modes,
-floorplan, power grid, scan, clock tree, routing, GDS and views, the whole
-sign-off run, and the own checks of skew, stall slack, floorplan, scan shift
-and four-state reset.
+floorplan, power grid sized to a stated budget (run 017), scan with chains
+ordered by clock leaf (run 012), clock tree with the SRAM and staging
+clocks placed for hold (run 013), routing, an incremental ECO stage on a
+timing view that holds only what the modes hold (runs 014, 015), GDS and
+views with their Liberty and LEF checks (run 020), equivalence of the placed
+and routed netlists without x as don't-care (run 016), the whole sign-off
+run from a clean checkout with every own check's fault planted (runs 011,
+022, 023), and the own checks of skew, stall slack (run 018), sustained
+stall (run 019), floorplan, scan shift and four-state reset.
 
 Open, and known weaknesses:
 
 - The SRAMs have typical-only Liberty views, so every figure through them is
   an estimate.
-- The hold buffers on the scan links (about 2,300) and in front of the SRAM
-  inputs (1,085, of which 914 sit in the pin channels) are more than the
-  plan expected.
-- The ECO stage times the flow's constraints, which leave scan_en free, and
-  ends at -13.9 ps on scan_en into the SE pins of hclk flops, a path that
-  neither sign-off mode has.
+- The final layout has 1,405 hold buffers: 170 on scan links, 754 at SRAM
+  inputs (none outside the pin channels) and 481 on functional paths,
+  against 3,793 in run 010. The SRAM inputs keep most of theirs because the
+  80 ps skew target bounds how far ahead of its staging registers an SRAM
+  can be clocked, and the weakest staging feeds are barred by the clock
+  slew limit. The counts moved by several hundred between placements of the
+  same scripts (1,028 on the run 013 layout), which was not traced.
+- Skew at SS is 75.5 ps against 80 ps, a small margin, because the SRAM
+  clocks and the staging feeds use most of the window on purpose.
+- `scan_en` is held constant in both modes, so its own paths are timed in no
+  mode; a capture-mode timing of the enable's transitions is not part of
+  this block's sign-off.
 - A first segment that follows a run of one wordline waits until that
   run's flush has ended, up to one pass, before it is accepted.
 - The hand-off SDC is written with the SS libraries, so its reference pins
-  are the registers nearest the SS mean arrival. Read at FF it gives 4.3 ps
-  less setup slack in func mode than the source SDC, which picks them again.
+  are the registers nearest the SS mean arrival. Read at FF it gives a few
+  ps less setup slack in func mode than the source SDC, which picks them
+  again (run 020).
+- The top must keep its own bound on `rst_n` and `hresetn`, since the
+  Liberty setup arcs of those ports count the clock latency.
