@@ -328,5 +328,6 @@ equivalence: $(RESULTS)/3_place.odb
 equivalence-final: $(RESULTS)/6_final.odb
 	$(call equivalence_run,$<)
 
+include eco/eco1.mk
 include ci.mk
 include tools/sim.mk
