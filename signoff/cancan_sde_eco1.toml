@@ -77,3 +77,34 @@ what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]"]
 reason = "the slave decodes every beat on its own, so the burst type, protection and the sequential bit of htrans are not used"
 
+
+# ECO 1 against the release 1.0 layout
+# The start is release 1.0's final layout. The patch copies the fan-in cones
+# of 42 changed registers (701 cells) and adds 8 registers, so the frozen
+# figures are bounded from that size before the first ECO run: the cones and
+# flops, with room for repeaters on the shift nets and hold buffers on the
+# new paths, the old cones that the sweep removes, no old cell resized or
+# moved, and the changed nets with the neighbours that the router moves.
+[frozen]
+start = "build/flow/results/asap7/cancan_sde/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 800
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
