@@ -132,32 +132,35 @@
    input  logic [47:0] state_min,
    output logic [11:0] llr
  );
-@@ -33,14 +34,18 @@
+@@ -33,14 +34,19 @@
      return fourth;
    endfunction
  
 -  function automatic logic [3:0] saturate(input logic [5:0] one, input logic [5:0] zero);
-+  // The magnitude is shifted and then saturated, so the scale is symmetric
-+  // about zero.
-+  function automatic logic [3:0] saturate(input logic [5:0] one, input logic [5:0] zero, input logic [1:0] shift);
-     logic signed [6:0] difference;
-+    logic [5:0]        magnitude;
-+    logic [5:0]        scaled;
-+    logic [3:0]        limited;
-     difference = signed'({1'b0, one}) - signed'({1'b0, zero});
+-    logic signed [6:0] difference;
+-    difference = signed'({1'b0, one}) - signed'({1'b0, zero});
 -    if (difference > 7'sd7)
 -      return 4'sd7;
 -    if (difference < -7'sd7)
 -      return -4'sd7;
 -    return difference[3:0];
-+    magnitude = difference[6] ? 6'(-difference) : difference[5:0];
++  // The magnitude is shifted and then saturated, so the scale is symmetric
++  // about zero. Both differences are formed side by side, so no negation
++  // follows the subtraction on the long path.
++  function automatic logic [3:0] saturate(input logic [5:0] one, input logic [5:0] zero, input logic [1:0] shift);
++    logic       positive;
++    logic [5:0] magnitude;
++    logic [5:0] scaled;
++    logic [2:0] limited;
++    positive = one >= zero;
++    magnitude = positive ? one - zero : zero - one;
 +    scaled = magnitude >> shift;
-+    limited = (scaled > 6'd7) ? 4'd7 : scaled[3:0];
-+    return difference[6] ? 4'(-limited) : limited;
++    limited = (scaled > 6'd7) ? 3'd7 : scaled[2:0];
++    return positive ? {1'b0, limited} : 4'(-{1'b0, limited});
    endfunction
  
    logic [5:0] state [8];
-@@ -58,6 +63,7 @@
+@@ -58,6 +64,7 @@
    logic [5:0] upper_zero_q;
    logic       group_clk;
    logic       result_clk;
@@ -165,7 +168,7 @@
  
    for (genvar index = 0; index < 8; index++) begin : g_state
      assign state[index] = state_min[6*index +: 6];
-@@ -91,6 +97,14 @@
+@@ -91,6 +98,14 @@
      upper_zero_q <= upper_zero;
    end
  
@@ -180,7 +183,7 @@
    // Result register
    cancan_clock_gate u_result_gate (
      .clk     (clk),
-@@ -101,9 +115,9 @@
+@@ -101,9 +116,9 @@
    );
  
    always_ff @(posedge result_clk) begin

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/eco1/synth/cancan_sde.v"
-def = "build/eco1/results/6_final.def"
-gds = "build/eco1/results/6_final.gds"
+def = "build/flow/results/asap7/cancan_sde/eco1/6_final.def"
+gds = "build/flow/results/asap7/cancan_sde/eco1/6_final.gds"
 
 [[mode]]
 name = "func"
