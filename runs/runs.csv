@@ -6,17 +6,17 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 004-lane-count,synthesis LANES=3,,,,,,16785,39266
 007-scan-clock-tree-routing,cts,10.9,0,10.0,,,18036,45248
 007-scan-clock-tree-routing,route,31.9,0,10.8,14,0,18390,46680
-010-signoff,signoff,67.0,0,10.4,,0,18409,46682
+010-signoff,signoff,67.0,0,10.4,17,0,18409,46682
 012-scan-links-by-clock-leaf,cts before,45.7,0,10.0,,,18230,44771
 012-scan-links-by-clock-leaf,cts,24.1,0,10.0,,,18164,43944
 013-sram-input-hold,cts,35.1,0,10.0,,,18132,43591
-014-eco-view,eco start new view,-6.2,-6.2,9.8,,,18390,46460
-014-eco-view,eco start old view,-21.1,-300.8,9.8,,,18390,46460
-015-incremental-eco,eco old stage,-14.1,,11.0,,0,18409,46682
+014-eco-view,eco start new view,-6.2,-6.2,9.8,14,,18390,46460
+014-eco-view,eco start old view,-21.1,-300.8,9.8,14,,18390,46460
+015-incremental-eco,eco old stage,-14.1,,11.0,17,0,18409,46682
 015-incremental-eco,eco,6.4,0,11.3,,0,18398,46565
 016-hub-defined-reads,synthesis,,,,,,16789,39916
 021-grid-fallout,route new grid,99.7,0,11.0,,,,
-021-grid-fallout,route port buffers,84.9,0,10.4,,,,
-021-grid-fallout,route staging slew,55.7,0,10.0,,,,
-022-signoff,signoff,52.9,0,10.4,,0,,43542
-023-release,signoff release,52.9,0,10.4,,0,,43542
+021-grid-fallout,route port buffers,84.9,0,10.4,26,,18113,
+021-grid-fallout,route staging slew,55.7,0,10.0,28,,18108,
+022-signoff,signoff,52.9,0,10.4,28,0,18108,43542
+023-release,signoff release,52.9,0,10.4,28,0,18108,43542
