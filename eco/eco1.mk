@@ -64,6 +64,31 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO1_CONES) eco/eco1.tcl 
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco1 do-gds
+
+# Stall and broadcast slack on the ECO layout
+# LLRCFG and its lane copies join the script's source groups. The bad input
+# holds a multicycle path from them, which the script must refuse.
+ECO1_SOURCES := llr_shift {*llrcfg_shift* *shift_copy*}
+ECO1_STALL_BAD := $(ECO1_DIR)/stall_slack_bad
+
+.PHONY: eco1-stall-slack eco1-stall-slack-bad
+eco1-stall-slack: $(ECO1_RESULTS)/6_final.odb
+	@mkdir -p $(ECO1_REPORTS)
+	@EXTRA_SOURCES='$(ECO1_SOURCES)' SPEF_FILE=$(ECO1_RESULTS)/6_final.spef \
+	  $(call stall_slack_run,$<,$(ECO1_RESULTS)/6_final.sdc,$(ECO1_REPORTS)/stall_slack_final.txt) \
+	  > $(ECO1_REPORTS)/stall_slack_final.log 2>&1 || { tail -5 $(ECO1_REPORTS)/stall_slack_final.log; exit 1; }
+	@cat $(ECO1_REPORTS)/stall_slack_final.txt
+
+eco1-stall-slack-bad: $(ECO1_RESULTS)/6_final.odb
+	@mkdir -p $(ECO1_STALL_BAD)
+	@cat $(ECO1_RESULTS)/6_final.sdc tests/cases/stall_multicycle_llrcfg.sdc > $(ECO1_STALL_BAD)/constraints.sdc
+	@! EXTRA_SOURCES='$(ECO1_SOURCES)' SPEF_FILE=$(ECO1_RESULTS)/6_final.spef \
+	  $(call stall_slack_run,$<,$(ECO1_STALL_BAD)/constraints.sdc,$(ECO1_STALL_BAD)/stall_slack.txt) \
+	  > $(ECO1_STALL_BAD)/stall_slack.log 2>&1
+	@grep -q "the constraints hold multicycle paths" $(ECO1_STALL_BAD)/stall_slack.log
+	@grep "refused: set_multicycle_path.*llrcfg" $(ECO1_STALL_BAD)/stall_slack.txt
+	@echo "eco1-stall-slack-bad: the script refuses the multicycle path from LLRCFG, as it must"

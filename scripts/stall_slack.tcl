@@ -13,6 +13,12 @@ set sources {
     lane_prior  {*transport_prior*}
 }
 
+# More groups, each a name and a list of patterns, for a design that adds
+# broadcast registers of its own
+if {[info exists ::env(EXTRA_SOURCES)]} {
+    lappend sources {*}$::env(EXTRA_SOURCES)
+}
+
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
@@ -104,7 +110,12 @@ set missing {}
 foreach {group pattern} $sources {
     set cells {}
     foreach cell $registers {
-        if {[string match $pattern [get_full_name $cell]]} { lappend cells $cell }
+        foreach glob $pattern {
+            if {[string match $glob [get_full_name $cell]]} {
+                lappend cells $cell
+                break
+            }
+        }
     }
     if {![llength $cells]} {
         lappend missing $group
