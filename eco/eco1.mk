@@ -92,3 +92,13 @@ eco1-stall-slack-bad: $(ECO1_RESULTS)/6_final.odb
 	@grep -q "the constraints hold multicycle paths" $(ECO1_STALL_BAD)/stall_slack.log
 	@grep "refused: set_multicycle_path.*llrcfg" $(ECO1_STALL_BAD)/stall_slack.txt
 	@echo "eco1-stall-slack-bad: the script refuses the multicycle path from LLRCFG, as it must"
+
+# The shift broadcast on the ECO layout, net by net, at each corner
+.PHONY: eco1-shift-nets
+eco1-shift-nets: $(CORNER_NAMES:%=$(ECO1_REPORTS)/shift_nets_%.txt)
+	@cat $^
+
+$(ECO1_REPORTS)/shift_nets_%.txt: $(ECO1_RESULTS)/6_final.odb eco/shift_nets.tcl
+	SCAN_FREE=0 ODB_FILE=$< SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(ECO1_RESULTS)/6_final.spef CORNER=$* \
+	  CORNER_LIBS="$(call corner_libs,$*)" REPORT=$@ \
+	  $(call pnr_script,eco/shift_nets.tcl) > $(ECO1_REPORTS)/shift_nets_$*.log 2>&1 || { tail -5 $(ECO1_REPORTS)/shift_nets_$*.log; exit 1; }
