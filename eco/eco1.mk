@@ -102,3 +102,98 @@ $(ECO1_REPORTS)/shift_nets_%.txt: $(ECO1_RESULTS)/6_final.odb eco/shift_nets.tcl
 	SCAN_FREE=0 ODB_FILE=$< SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(ECO1_RESULTS)/6_final.spef CORNER=$* \
 	  CORNER_LIBS="$(call corner_libs,$*)" REPORT=$@ \
 	  $(call pnr_script,eco/shift_nets.tcl) > $(ECO1_REPORTS)/shift_nets_$*.log 2>&1 || { tail -5 $(ECO1_REPORTS)/shift_nets_$*.log; exit 1; }
+
+# Hand-off views of release 1.1
+# Written from the ECO database as release 1.0's are from its own, each
+# Liberty model in a session with its corner alone.
+ECO1_VIEWS := $(ECO1_DIR)/views
+ECO1_VIEW_FILES := $(addprefix $(ECO1_VIEWS)/cancan_sde,.gds .v .spef .lef $(MODES:%=_%.sdc) $(CORNER_NAMES:%=_%.lib))
+eco1_view_run = SCAN_FREE=0 ODB_FILE=$(ECO1_RESULTS)/6_final.odb SPEF_FILE=$(ECO1_RESULTS)/6_final.spef OUT=$@ \
+  $(1) $(call pnr_script,scripts/views.tcl) > $(ECO1_REPORTS)/views_$(@F).log 2>&1 || { tail -5 $(ECO1_REPORTS)/views_$(@F).log; exit 1; }
+
+.PHONY: eco1-views eco1-views-check eco1-views-check-bad eco1-lef-check eco1-lef-pins eco1-lef-pins-bad
+eco1-views: $(ECO1_VIEW_FILES)
+
+ifndef LAYOUT_AS_BUILT
+$(ECO1_VIEWS)/cancan_sde.gds $(ECO1_VIEWS)/cancan_sde.v $(ECO1_VIEWS)/cancan_sde.spef: $(ECO1_VIEWS)/cancan_sde.%: $(ECO1_RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef $(ECO1_RESULTS)/6_final.def: $(ECO1_RESULTS)/6_final.odb
+
+$(ECO1_VIEWS)/cancan_sde.lef: $(ECO1_RESULTS)/6_final.odb scripts/views.tcl
+	mkdir -p $(@D) $(ECO1_REPORTS)
+	$(call eco1_view_run,VIEW=.lef CORNER_LIBS="$(SLOW_LIBS)")
+
+$(ECO1_VIEWS)/cancan_sde_%.sdc: $(ECO1_RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
+	mkdir -p $(@D) $(ECO1_REPORTS)
+	$(call eco1_view_run,VIEW=.sdc SDC_FILE=constraints/cancan_sde_$*.sdc CORNER_LIBS="$(SLOW_LIBS)")
+
+$(ECO1_VIEWS)/cancan_sde_%.lib: $(ECO1_RESULTS)/6_final.odb scripts/views.tcl $(SDC_FILES)
+	mkdir -p $(@D) $(ECO1_REPORTS)
+	$(call eco1_view_run,VIEW=.lib SDC_FILE=$(FUNC_SDC) CORNER=$* CORNER_LIBS="$(call corner_libs,$*)")
+endif
+
+# Each Liberty model against flat timing of the ECO layout, and the LEF
+# against the floorplan's sides and against release 1.0's pins. The bad
+# cases shift the hready setup arc and move in_tvalid.
+ECO1_VIEWS_BAD := $(ECO1_DIR)/views_bad
+eco1_liberty_check = MODEL=$(1) REPORT=$(2) SCAN_FREE=0 ODB_FILE=$(ECO1_RESULTS)/6_final.odb SDC_FILE=$(FUNC_SDC) \
+  SPEF_FILE=$(ECO1_RESULTS)/6_final.spef CORNER=$(3) CORNER_LIBS="$(call corner_libs,$(3))" \
+  $(call pnr_script,scripts/liberty_check.tcl) > $(basename $(2)).log 2>&1
+
+eco1-views-check: $(CORNER_NAMES:%=$(ECO1_REPORTS)/liberty_check_%.txt)
+	@grep -h "LIBERTY CHECK" $^
+
+$(ECO1_REPORTS)/liberty_check_%.txt: $(ECO1_VIEWS)/cancan_sde_%.lib scripts/liberty_check.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@$(call eco1_liberty_check,$<,$@,$*) || { tail -20 $(basename $@).log; exit 1; }
+
+eco1-views-check-bad: $(ECO1_VIEWS)/cancan_sde_SS.lib
+	@mkdir -p $(ECO1_VIEWS_BAD)
+	@python3 tests/cases/shift_liberty_arc.py $< $(ECO1_VIEWS_BAD)/cancan_sde_SS.lib hready setup_rising
+	@! $(call eco1_liberty_check,$(ECO1_VIEWS_BAD)/cancan_sde_SS.lib,$(ECO1_VIEWS_BAD)/liberty_check.txt,SS)
+	@test $$(grep -cE "^setup_rising +hclk +hready +(rise|fall) .*  FAIL" $(ECO1_VIEWS_BAD)/liberty_check.txt) -eq 2
+	@test $$(grep -cE "  FAIL" $(ECO1_VIEWS_BAD)/liberty_check.txt) -eq 2
+	@echo "eco1-views-check-bad: the check fails on the shifted hready setup arc alone, as it must"
+
+eco1-lef-check: $(ECO1_VIEWS)/cancan_sde.lef scripts/lef_check.py
+	@$(call lef_check,$<)
+
+eco1-lef-pins: $(ECO1_VIEWS)/cancan_sde.lef $(VIEWS)/cancan_sde.lef eco/lef_pins_equal.py
+	@python3 eco/lef_pins_equal.py $(VIEWS)/cancan_sde.lef $<
+
+eco1-lef-pins-bad: $(ECO1_VIEWS)/cancan_sde.lef $(VIEWS)/cancan_sde.lef eco/lef_pins_equal.py
+	@mkdir -p $(ECO1_VIEWS_BAD)
+	@python3 tests/cases/move_lef_pin.py $< $(ECO1_VIEWS_BAD)/cancan_sde.lef in_tvalid
+	@! python3 eco/lef_pins_equal.py $(VIEWS)/cancan_sde.lef $(ECO1_VIEWS_BAD)/cancan_sde.lef > $(ECO1_VIEWS_BAD)/lef_pins.log
+	@cat $(ECO1_VIEWS_BAD)/lef_pins.log
+	@test "$$(grep -c "^FAIL" $(ECO1_VIEWS_BAD)/lef_pins.log)" -eq 1
+	@grep -q "^FAIL in_tvalid:" $(ECO1_VIEWS_BAD)/lef_pins.log
+	@echo "eco1-lef-pins-bad: the comparison fails on the moved pin alone, as it must"
+
+# The [frozen] exceptions from the ECO run's lists
+.PHONY: eco1-frozen-except
+eco1-frozen-except: $(ECO1_RESULTS)/6_1_fill.odb eco/frozen_except.py
+	python3 eco/frozen_except.py $(ECO1_REPORTS)/eco1_swept.txt $(ECO1_CONES) eco/llr_scaling_frozen.toml
+	git diff --stat -- eco/llr_scaling_frozen.toml
+
+# Own simulations on the ECO netlist and the patched RTL
+# The scan shift test takes its chain table from the ECO netlist, so the new
+# flops are shifted through with the rest of their chains.
+.PHONY: eco1-scan-shift eco1-xcheck
+ECO1_SIM_ARGS = LAYOUT_AS_BUILT=1 FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v SIM_DIR=$(ECO1_DIR)/sim
+
+eco1-scan-shift: $(ECO1_RESULTS)/6_final.v
+	@$(MAKE) --no-print-directory scan-shift $(ECO1_SIM_ARGS)
+
+eco1-xcheck: $(ECO1_RESULTS)/6_final.v $(ECO1_SRC)/applied
+	@$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist $(ECO1_SIM_ARGS) RTL_FILES="$(ECO1_RTL_FILES)"
+
+# Equivalence of the ECO's routed netlist with the patched RTL
+.PHONY: eco1-equivalence
+eco1-equivalence: private RTL_FILES = $(ECO1_RTL_FILES)
+eco1-equivalence: private SYNTH_DIR = $(ECO1_SYNTH_DIR)
+eco1-equivalence: private EQ_DIR = $(realpath $(ECO1_DIR))/eqcheck
+eco1-equivalence: $(ECO1_RESULTS)/6_final.odb $(ECO1_SYNTH_NETLIST)
+	$(call equivalence_run,$<)

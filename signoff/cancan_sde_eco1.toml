@@ -1,4 +1,4 @@
-include = "signoff/cancan_sde_eco1.limits.toml"
+include = ["signoff/cancan_sde_eco1.limits.toml", "eco/llr_scaling_frozen.toml"]
 design = "eco/design_eco1.json"
 patience = 3
 
@@ -87,7 +87,7 @@ reason = "the slave decodes every beat on its own, so the burst type, protection
 # moved, and the changed nets with the neighbours that the router moves.
 [frozen]
 start = "build/flow/results/asap7/cancan_sde/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 
 [[goal]]
 figure = "cells_added"
