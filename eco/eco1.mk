@@ -4,6 +4,8 @@ ECO1_DIR := $(CURDIR)/build/eco1
 ECO1_SRC := $(ECO1_DIR)/src
 ECO1_PATCHES := eco/llr_scaling_rtl.patch $(wildcard eco/llr_scaling_tb.patch)
 
+include tools/eco1.mk
+
 .PHONY: eco1-sources
 
 # Patched sources
@@ -21,10 +23,15 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*)
 # Synthesis of the patched RTL
 # The same script and settings as release 1.0's, on the patched copy.
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth
+ECO1_CONES := $(ECO1_DIR)/cones.tcl
+ECO1_RESULTS := $(FLOW_DIR)/results/asap7/cancan_sde/eco1
+ECO1_REPORTS := $(FLOW_DIR)/reports/asap7/cancan_sde/eco1
 ECO1_SYNTH_NETLIST := $(ECO1_SYNTH_DIR)/cancan_sde.v
 ECO1_RTL_FILES = $(addprefix $(ECO1_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 
-.PHONY: eco1-synth
+.PHONY: eco1-synth eco1 eco1-final
+
+ifndef LAYOUT_AS_BUILT
 eco1-synth: $(ECO1_SYNTH_NETLIST)
 
 $(ECO1_SYNTH_NETLIST): private RTL_FILES = $(ECO1_RTL_FILES)
@@ -35,11 +42,7 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SRC)/applied $(SDC_FILES) $(SYNTH_INPUTS)
 	rm -rf $(ECO1_SYNTH_DIR)
 	mv $(ECO1_SYNTH_DIR).new $(ECO1_SYNTH_DIR)
 
-include tools/eco1.mk
-
 # Cones of the changed registers
-ECO1_CONES := $(ECO1_DIR)/cones.tcl
-
 $(ECO1_CONES): $(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/llr_scaling_registers.txt eco/cone_patch.py
 	python3 eco/cone_patch.py $(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/llr_scaling_registers.txt $@ --lef $(LEFS)
 
@@ -47,10 +50,6 @@ $(ECO1_CONES): $(ECO1_SYNTH_NETLIST) $(SYNTH_NETLIST) eco/llr_scaling_registers.
 # Its result enters the flow as the fill stage of a variant of its own, from
 # which the final report, netlist, parasitics and GDS are written as for
 # release 1.0.
-ECO1_RESULTS := $(FLOW_DIR)/results/asap7/cancan_sde/eco1
-ECO1_REPORTS := $(FLOW_DIR)/reports/asap7/cancan_sde/eco1
-
-.PHONY: eco1 eco1-final
 eco1: $(ECO1_RESULTS)/6_1_fill.odb
 eco1-final: $(ECO1_RESULTS)/6_final.gds
 
@@ -68,6 +67,7 @@ $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
 
 $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco1 do-gds
+endif
 
 # Stall and broadcast slack on the ECO layout
 # LLRCFG and its lane copies join the script's source groups. The bad input
@@ -181,14 +181,23 @@ eco1-frozen-except: $(ECO1_RESULTS)/6_1_fill.odb eco/frozen_except.py
 # Own simulations on the ECO netlist and the patched RTL
 # The scan shift test takes its chain table from the ECO netlist, so the new
 # flops are shifted through with the rest of their chains.
-.PHONY: eco1-scan-shift eco1-xcheck
+.PHONY: eco1-scan-shift eco1-xcheck eco1-xcheck-rtl eco1-xcheck-netlist eco1-fault-cut-scan-link
 ECO1_SIM_ARGS = LAYOUT_AS_BUILT=1 FINAL_NETLIST=$(ECO1_RESULTS)/6_final.v SIM_DIR=$(ECO1_DIR)/sim
 
 eco1-scan-shift: $(ECO1_RESULTS)/6_final.v
 	@$(MAKE) --no-print-directory scan-shift $(ECO1_SIM_ARGS)
 
-eco1-xcheck: $(ECO1_RESULTS)/6_final.v $(ECO1_SRC)/applied
-	@$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist $(ECO1_SIM_ARGS) RTL_FILES="$(ECO1_RTL_FILES)"
+eco1-xcheck: eco1-xcheck-rtl eco1-xcheck-netlist
+
+eco1-xcheck-rtl: $(ECO1_SRC)/applied
+	@$(MAKE) --no-print-directory xcheck-rtl $(ECO1_SIM_ARGS) RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco1-xcheck-netlist: $(ECO1_RESULTS)/6_final.v
+	@$(MAKE) --no-print-directory xcheck-netlist $(ECO1_SIM_ARGS)
+
+# The fault of a cut scan link, planted in the ECO netlist
+eco1-fault-cut-scan-link:
+	python3 tests/cases/cut_scan_link.py $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.v --lef $(LEFS)
 
 # Equivalence of the ECO's routed netlist with the patched RTL
 .PHONY: eco1-equivalence

@@ -108,3 +108,48 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2000
+
+# Faults for the own checks on the ECO
+# The top level's faults where they apply to the ECO layout, its views and
+# the patched sources. The floorplan check reads release 1.0's placement,
+# which the ECO leaves as it is, so its fault stays with the top level.
+[[fault]]
+name = "llr_shift_multicycle"
+build = "cat tests/cases/stall_multicycle_llrcfg.sdc >> build/flow/results/asap7/cancan_sde/eco1/6_final.sdc"
+command = "make eco1-stall-slack LAYOUT_AS_BUILT=1"
+says = "the constraints hold multicycle paths"
+needs = ["build/flow/results/asap7/cancan_sde/eco1/6_final.odb", "build/flow/results/asap7/cancan_sde/eco1/6_final.spef", "build/flow/results/asap7/cancan_sde/eco1/6_final.sdc"]
+
+[[fault]]
+name = "cut_scan_link"
+build = "make eco1-fault-cut-scan-link LAYOUT_AS_BUILT=1"
+command = "make eco1-scan-shift LAYOUT_AS_BUILT=1"
+says = "chain 3 broken"
+needs = ["build/flow/results/asap7/cancan_sde/eco1/6_final.v"]
+
+[[fault]]
+name = "skid_without_reset"
+patch = "tests/cases/skid_fill_no_reset.patch"
+build = "make eco1-sources"
+command = "make eco1-xcheck-rtl LAYOUT_AS_BUILT=1"
+says = "out_tvalid unknown"
+
+[[fault]]
+name = "shifted_liberty_arc"
+build = "python3 tests/cases/shift_liberty_arc.py build/eco1/views/cancan_sde_SS.lib build/eco1/views/cancan_sde_SS.lib hready setup_rising"
+command = "make eco1-views-check LAYOUT_AS_BUILT=1"
+says = "FAIL"
+needs = ["build/eco1/views/cancan_sde_SS.lib", "build/eco1/views/cancan_sde_FF.lib", "build/flow/results/asap7/cancan_sde/eco1/6_final.odb", "build/flow/results/asap7/cancan_sde/eco1/6_final.spef"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "python3 tests/cases/move_lef_pin.py build/eco1/views/cancan_sde.lef build/eco1/views/cancan_sde.lef in_tvalid"
+command = "make eco1-lef-pins LAYOUT_AS_BUILT=1"
+says = "FAIL in_tvalid"
+needs = ["build/eco1/views/cancan_sde.lef", "build/flow/views/cancan_sde.lef"]
+
+[[fault]]
+name = "skid_drops_cell_under_stall"
+patch = "tests/cases/skid_drop_on_drain.patch"
+build = "make eco1-sources"
+fails = "bench"
