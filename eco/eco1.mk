@@ -206,3 +206,10 @@ eco1-equivalence: private SYNTH_DIR = $(ECO1_SYNTH_DIR)
 eco1-equivalence: private EQ_DIR = $(realpath $(ECO1_DIR))/eqcheck
 eco1-equivalence: $(ECO1_RESULTS)/6_final.odb $(ECO1_SYNTH_NETLIST)
 	$(call equivalence_run,$<)
+
+# Picture of the ECO layout with its new cells picked out
+ECO1_NEW_CELLS := eco1_cell_* *shift_copy* *llrcfg_shift*
+
+runs/cancan_sde_eco1.png: $(ECO1_RESULTS)/6_final.def scripts/picture.tcl
+	DEF_FILE=$< LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(LEFS)" IMAGE_FILE=$@ HIGHLIGHT='$(ECO1_NEW_CELLS)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
