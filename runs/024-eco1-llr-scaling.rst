@@ -1,0 +1,182 @@
+024: ECO 1, LLR scaling on the release 1.0 database
+==================================================
+
+ECO 1 adds LLRCFG and the scaled LLR (``make eco1``, ``eco/eco1.tcl``) to
+release 1.0's routed database, which stays as it is. Release 1.0 has no
+spare cells, so this is an all-layer ECO: new cells go into free sites and
+every metal layer may carry new wires.
+
+The patched RTL is synthesized with release 1.0's script and settings.
+``eco/cone_patch.py`` then takes the fan-in cones of the changed registers
+(``eco/llr_scaling_registers.txt``: the slave's state, ``ack_rdata[1:0]``,
+``ack_error`` and the 36 LLR result bits) and of the new ones from that
+netlist, back to registers, ports and macros. Register names match between
+the netlists, gate and net names don't.
+
+.. code-block:: text
+
+    cone_patch: 42 changed and 8 new registers, 709 cells, 754 internal nets, 324 boundary nets
+
+The ECO script copies the cones in, connects their inputs to the old
+registers' outputs (and to the port buffers' outputs where a cone starts at
+a port), sweeps every old gate left without a load, places the new cells at
+the mean of the pins they connect to and legalizes them with every old cell
+locked, hangs each new flop on the nearest leaf of its clock and stitches it
+into the nearest core chain, repairs on placement estimates with the old
+cells and nets held, routes the changed nets, and repairs once more on
+extracted wires. The targets on the frozen figures were set from the cone
+size before the first run (signoff/cancan_sde_eco1.toml): at most 900 cells
+added and 800 removed, none resized or moved, at most 2,000 nets rerouted.
+
+Runs that decided something
+---------------------------
+
+Each run starts from the same release 1.0 database (setup +55.7 ps at SS,
+hold +10.0 ps at FF in the flow's view) and takes about half a minute.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup SS, placement
+     - setup SS, routed
+     - end setup, hold
+     - cells added, swept
+   * - a
+     - first script
+     - +37.1
+     - +37.3
+     - +37.3, +8.1
+     - 713, 356
+   * - b
+     - new flops follow their outputs alone
+     - +37.8
+     - +24.7
+     - +24.7, +9.9
+     - 712, 356
+   * - c
+     - new flops on the nearest leaf of their clock
+     - +20.8
+     - -16.1
+     - +3.0, +9.9
+     - 720, 356
+   * - d
+     - both differences side by side in the RTL
+     - +22.2
+     - -5.9
+     - +4.2, +9.9
+     - 730, 356
+   * - e
+     - 40 ps setup margin on placement estimates
+     - +51.6
+     - +33.8
+     - +32.4, +9.9
+     - 733, 356
+
+Run a placed each shift copy at the mean of all its pins. The three copies
+share their data net with the host's read logic, so they were pulled 40 um
+(lane 0) and 55 um (lane 2) away from the LLR logic that they drive, toward
+the host. From run b a new flop follows the loads of its output alone, and
+each copy lands within 3 um of its lane's LLR registers, with the long net
+in front of it, where repeaters can go.
+
+In runs a and b a new flop took the clock leaf of the chain flop that it
+followed. Around the LLR logic most flops sit behind clock gates, so the
+nearest ungated chain flop was up to 43 um away, and the copy hung on that
+far leaf. From run c the leaf and the chain are chosen apart: the copy takes
+the nearest leaf of the ungated clock (2 to 22 um from its buffer), and
+joins the chain behind the nearest core flop, gated or not, since every
+gate is open in shift. The routed SS slack of run c fell to -16.1 ps. In
+runs b and c one old register, ``llr[6]`` of lane 0 (a changed register),
+came out moved although every old cell was locked around legalization.
+From run d none moved. We did not trace the cause, and the goal of no moved
+cell in the ECO's sign-off stands guard over it.
+
+The worst path was the new LLR cone itself: a ripple subtraction of five
+full adders, then the negation of the difference for its magnitude, then
+the shift and saturation (840 ps of logic from ``lower_one_q`` to ``llr``).
+The result register also takes its gated clock 63 ps before the group
+register's, as in release 1.0. Run d forms ``one - zero`` and ``zero - one``
+side by side and picks one by the comparison, so no negation follows the
+subtraction. It gained 10 ps at routing. Run e holds 40 ps of setup margin
+in the repair on placement estimates, which covers the 28 ps that the
+extracted wires of runs c and d added to the estimate, and the new cells
+are sized and given faster threshold voltages then. The routed SS slack came
+to +33.8 ps, and the last repair round rerouted 14 nets.
+
+No pipeline stage was added: latency stays at 15 cycles.
+
+Result
+------
+
+.. code-block:: text
+
+    ECO1 start: setup 55.7 ps at SS, hold 10.0 ps at FF
+    ECO1 added 717 cells, 8 of them flops
+    ECO1 swept 356 cells of the old cones
+    ECO1 placed the new cells, largest move in legalization 7.5 um
+    ECO1 stitched 8 new flops into the scan chains
+    ECO1 placement estimates: setup 51.6 ps at SS
+    ECO1 routed 1224 changed nets, 0 router violations
+    ECO1 routed: setup 33.8 ps at SS, hold -1.5 ps at FF
+    ECO1 repair round: routed 14 changed nets, 0 router violations
+    ECO1 end: setup 32.4 ps at SS, hold 9.9 ps at FF, 0 router violations, 25 s
+    ECO1 cells: 733 added, 356 swept, 0 resized, 0 moved; nets: 1232 changed
+
+The new flops' scan links (``eco1_scan_links.txt``):
+
+.. code-block:: text
+
+    g_lane[0]...shift_copy[0]: clock leaf clknet_leaf_2_clk_tap_net_0 (driver 2.1 um away), scan after g_lane[0]...lower_one_q[0] (0.9 um)
+    g_lane[1]...shift_copy[0]: clock leaf clknet_leaf_8_clk_tap_net_2 (driver 8.2 um away), scan after g_lane[1]...lower_one_q[3] (0.5 um)
+    g_lane[2]...shift_copy[0]: clock leaf clknet_leaf_2_clk_tap_net_3 (driver 21.7 um away), scan after g_lane[2]...lower_one_q[3] (0.6 um)
+    u_host.u_regs.llrcfg_shift[0]: clock leaf clknet_leaf_18_clk_tap_net_2 (driver 8.8 um away), scan after g_lane[1]...metric[15][0] (7.7 um)
+
+Each ``[1]`` bit follows its ``[0]`` bit on the same leaf.
+
+The shift broadcast (``make eco1-shift-nets``) runs from each LLRCFG bit
+through an inverter and four repeaters that the repair put in along the
+strip, in segments of 41 to 111 um:
+
+.. code-block:: text
+
+    corner SS
+    net            driver                   fanout  wire_um  cap_fF  slew_ps  slack_ps
+    eco1_net_391   llrcfg_shift[0]               3     42.5    8.47    139.6     488.0
+    net5335        load_slew6288                 2     99.4   12.56    106.1     488.0
+    net5338        load_slew6291                 2    111.1   16.96    113.5     569.9
+    corner FF
+    eco1_net_391   llrcfg_shift[0]               3     42.5    8.78     62.0     716.1
+    net5338        load_slew6291                 2    111.1   17.14     71.5     751.3
+
+Slack here is the worst setup path through the net. The stall and broadcast
+slack table (``make eco1-stall-slack``) takes LLRCFG and its copies as the
+source group ``llr_shift``: worst setup +356.4 ps at SS
+(``g_lane[2]...shift_copy[1]``), worst hold +25.0 ps at FF, no exception on
+them, and every cone endpoint checked. Its bad input holds a multicycle path
+from the group, and the script refuses it (``make eco1-stall-slack-bad``).
+
+First sign-off reading
+----------------------
+
+A partial sign-off run on this layout (``--only`` frozen, equiv, rtl,
+structure, crossings, slack, clocks, electrical, goals, placement, routing)
+passed every group but ``frozen``, which failed exactly on the changes that
+the plan calls exceptions: 356 removed cells under placement and 8 added
+sinks under the clock tree. Ports, pins, pin order and outline passed. The
+exceptions are now generated from the run's lists into
+``eco/llr_scaling_frozen.toml`` (``make eco1-frozen-except``), with the 42
+changed registers, and ``logic`` joined the kept items.
+
+What the equivalence and the own checks gave on this layout: the routed
+netlist equals the patched RTL (equivalence, without x as don't-care), the
+scan shift test passes through all eight chains, now 1,232 to 1,234 flops
+long, and the four-state reset check passes on the patched RTL and the ECO
+netlist. The hand-off views pass the Liberty check (0 of 1,282 arcs off at
+SS and FF), the LEF check and the comparison with release 1.0's pins (231
+pins equal). Hold buffers by kind: 178 scan link, 754 SRAM input, 481
+functional (1,413, against 1,405 in release 1.0).
+
+Not settled here: the whole sign-off of the ECO configuration, which the
+release record names.
