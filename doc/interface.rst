@@ -8,7 +8,9 @@ the LDPC decoder on ``out_*``. Tables are loaded over an AHB-Lite slave on
 
 This page is the contract that the testbench and the reference model are
 written from. The plan (the specification's design document) explains how the
-block meets it.
+block meets it. Release 1.1 adds LLR scaling through the LLRCFG register.
+What holds only from release 1.1 is marked so, and release 1.0 behaves
+everywhere else as written here.
 
 Ports
 -----
@@ -212,9 +214,20 @@ With the tables below, the LLRs of the cell are computed as follows.
    ``m = P[r][s][u][l] + Nu[u] + Nl[l] + PR[p][s]``, saturated at 63,
    where *p* is the segment's prior set.
 5. ``M[s]`` is the minimum of *m* over the 16 pairs (*u*, *l*).
-6. For page bit *b*, ``LLR_b = min(M[s] : bit b of s is 1) - min(M[s] : bit b
-   of s is 0)``, saturated to -7 to +7 and sent as 4-bit two's complement. A
-   positive LLR favors 0.
+6. For page bit *b*, the difference ``d = min(M[s] : bit b of s is 1) -
+   min(M[s] : bit b of s is 0)`` lies in -63 to +63.
+7. ``LLR_b = sign(d) * min(7, |d| >> shift)``, where *shift* is
+   ``LLRCFG[1:0]``, sent as 4-bit two's complement. A positive LLR favors 0.
+
+Release 1.0 has no LLRCFG and behaves as shift 0, which saturates the
+difference to -7 to +7. With shift 0 every LLR of release 1.1 equals release
+1.0's bit for bit. The magnitude is shifted, not the two's complement value,
+so the scale is symmetric about zero. For example, d = -13 gives -7 at shift 0
+(saturated), -6 at shift 1 (13 >> 1 = 6), -3 at shift 2 (13 >> 2 = 3) and -1
+at shift 3, and d = +13 gives the same magnitudes with a positive sign. An
+arithmetic shift of the two's complement value would give -7 at shift 1 and
+is wrong. The shift is applied in the existing LLR stage, so the latency is
+the same at every shift.
 
 The page bits of each state are fixed (Gray map):
 
@@ -368,6 +381,11 @@ other size and a misaligned address get an ERROR response and change nothing.
      - read, write 1 to clear bits 8 and 9
      - [0] idle, [1] run open, [8] err_frame, [9] err_first; other bits
        read 0
+   * - 0x008
+     - LLRCFG (from release 1.1)
+     - read, write when idle
+     - [1:0] shift of the LLR magnitude (see Decoding); other bits read 0.
+       Reset value 0.
    * - 0x100 to 0x11C
      - UP
      - read, write when idle
@@ -410,6 +428,14 @@ UP, LO, BL and PR may be read at any time. Their contents, and the likelihood
 tables, are not cleared by any reset. After power-up they are unknown until
 written.
 
+LLRCFG (from release 1.1) may be read at any time and written only while
+the engine is idle, as the tables. No cell is in flight when the shift
+changes, so every cell of a run is decoded with one shift. Each lane holds
+its own copy of the shift, loaded on every clock, which cannot be seen at
+the ports. In release 1.0 the word 0x008 is not mapped and gets ERROR. The
+rest of the gap between STATUS and UP (0x00C to 0x0FC) is not mapped in
+either release.
+
 Access outcomes
 ---------------
 
@@ -420,11 +446,19 @@ Access outcomes
      - outcome
    * - write to UP, LO, BL, PR or LT while not idle
      - ERROR, nothing changes
+   * - write to LLRCFG while idle (from release 1.1)
+     - OKAY, bits 1:0 are taken
+   * - write to LLRCFG while not idle (from release 1.1)
+     - ERROR, LLRCFG keeps its value
+   * - read of LLRCFG (from release 1.1)
+     - OKAY at any time, bits 31:2 are 0
+   * - access to 0x00C or another word from 0x00C to 0x0FC
+     - ERROR, nothing changes (in release 1.0 also at 0x008)
    * - read of LT while not idle
      - ERROR, the SRAMs are not touched
-   * - write to CTRL that sets enable, then a table write
-     - The accesses cross one at a time in bus order, so the table write sees
-       enable set and gets ERROR.
+   * - write to CTRL that sets enable, then a table or LLRCFG write
+     - The accesses cross one at a time in bus order, so the second write
+       sees enable set and gets ERROR.
    * - table write while enable is clear and the flash side offers a beat
      - No run can start while enable is clear, so the write succeeds.
    * - write to CTRL while busy
@@ -460,9 +494,13 @@ Resets
        the output skid, clears CTRL and the error bits, and starts discarding.
        ``in_tready`` and ``out_tvalid`` fall as soon as ``rst_n`` falls. Tables
        keep their contents. An AHB access that is crossing ends with ERROR.
+   * - ``rst_n`` alone, from release 1.1
+     - As above, and LLRCFG is cleared with CTRL. Software must write both
+       again after a core reset, or the engine decodes at shift 0.
    * - ``hresetn`` alone
      - Returns the AHB slave to idle. ``hreadyout`` is 1 and ``hresp`` 0 while
-       ``hresetn`` is low. Stream traffic goes on.
+       ``hresetn`` is low. Stream traffic goes on. CTRL and LLRCFG keep their
+       values.
 
 No transfer completes from the edge at which a reset asserts until the logic
 behind the port has left reset. Each reset is released through a two-flop
@@ -477,7 +515,8 @@ as follows.
   served normally or, while the slave is still leaving reset, answered with
   ERROR (see above). It is never lost with an OKAY response.
 - AHB after ``rst_n`` rises: accesses get ERROR until the core has left reset
-  and the fabric side has seen it, then they are served. CTRL reads 0.
+  and the fabric side has seen it, then they are served. CTRL reads 0, and
+  from release 1.1 LLRCFG reads 0.
 
 Scan
 ----
