@@ -122,3 +122,69 @@ or run that covers it. Test runs are the testbench's ``+test=`` runs.
      - Enable gates only the start of a run. An open or stored run finishes,
        flush included.
      - ``busy``
+
+ECO 1
+-----
+
+The plan of ECO 1 (LLR scaling, release 1.1) was reviewed in the same way,
+against the release 1.0 database it changes. Its rows are numbered E1 onward.
+The ``llrcfg`` test run holds three parts that can also be run alone:
+``llraccess``, ``llrscale`` and ``llrreset``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Software writes 2 to 0x008 while idle. Release 1.0's slave maps only
+       ``haddr[12]``, ``haddr[12:8] == 1`` and ``haddr[12:3] == 0``, so the
+       write gets the two-cycle ERROR and never crosses. The shift stays 0.
+     - serious
+     - The slave's map gains exactly the word 0x008. Decoding
+       ``haddr[12:4] == 0`` instead would let 0x00C cross and end OKAY. The
+       slave's ``hclk`` decode is part of the ECO's changed logic.
+     - ``llrcfg`` (0x008 OKAY while idle and ERROR while busy, 0x00C still
+       ERROR), ``tables``
+   * - E2
+     - Each LLRCFG bit drives nine LLR shifters up to about 400 um away. With
+       new cells only near the LLR logic no repeater fits, and the routed net
+       fails slew, capacitance and setup.
+     - moderate
+     - A two-bit copy beside each lane's LLR logic, loaded every cycle.
+       Repeaters are allowed in free sites along the nets. The nets are
+       buffered on placement estimates, then routed, extracted and repaired
+       again.
+     - ECO run record (slack, slew and capacitance of the LLRCFG nets at SS
+       and FF)
+   * - E3
+     - Swept saturation gates are removed cells, the new flops are new clock
+       sinks and the router moves untouched neighbors, so the frozen check
+       fails on changes that the plan calls absent.
+     - minor
+     - Ports, pins, pin order, outline, placement and the clock tree are
+       frozen. Swept gates, new flops and changed registers are listed as
+       exceptions with their reasons, and nets rerouted are recorded beside
+       nets changed.
+     - the ECO sign-off's frozen check, passing with the listed exceptions
+   * - E4
+     - Tables in fine units and LLRCFG = 2, then ``rst_n`` alone. The tables
+       survive, CTRL clears and software sets enable again, but LLRCFG is 0
+       again and most LLRs saturate with no error shown.
+     - minor
+     - The reset stays, because release 1.0 software needs shift 0. The reset
+       table states that ``rst_n`` clears LLRCFG with CTRL.
+     - ``llrcfg`` (core reset in traffic at shift 2, LLRCFG reads 0 after it)
+   * - E5
+     - The stall and broadcast slack script finds its sources by fixed names,
+       so LLRCFG, the longest new broadcast, gets no figure, and a multicycle
+       path on it would pass unseen.
+     - minor
+     - LLRCFG and its copies become a source group of the script, with a bad
+       input that holds a multicycle path from them.
+     - the stall and broadcast slack run on the ECO layout, with the new bad
+       input
