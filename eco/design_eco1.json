@@ -67,7 +67,8 @@
       "+test=fabricreset",
       "+test=malformed",
       "+test=busy",
-      "+test=tables"
+      "+test=tables",
+      "+test=llrcfg"
     ]
   },
   "spec": "doc/interface.rst",
