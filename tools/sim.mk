@@ -118,3 +118,5 @@ stall-run-bad: $(SIM_DIR)/cells/asap7_R.v
 	    && ! grep -q "^BENCH PASS" $(STALL_RUN_BAD)/stall_run.log \
 	    && grep -q "^cells lost [1-9][0-9]*, unexpected 0" $(STALL_RUN_BAD)/stall_run.log \
 	    && echo "stall-run-bad: the stall run fails on the lost cells, as it must"
+
+include tools/eco1_sim.mk
