@@ -75,6 +75,7 @@ which is the project's sign-off.
 | `make check-floorplan` | placed design and settings against the floorplan and scan targets |
 | `make xcheck`, `make scan-shift`, `make stall-run` | four-state reset check, a pattern through every scan chain of the final netlist, and the stall run in the simulator (`STALL_SEED=N`) |
 | `make equivalence`, `make equivalence-final` | placed and routed netlists against the RTL |
+| `make eco1-sources`, `make eco1-mutants` | ECO 1 (LLR scaling): the patched RTL and testbench under `build/eco1/src`, and the mutants of the new logic in `eco/mutants`, each of which must make a bench test fail (`make eco1-mutants-bad` shows the check failing on an equivalent change) |
 | `make signoff` | every stage to GDS and views, the own checks of what sign-off does not measure, then the whole sign-off (`signoff run signoff/cancan_sde.toml`); `SIGNOFF_ARGS=--record` or `--release` is passed on |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
