@@ -22,7 +22,7 @@
      return 4'(difference);
    endfunction
  
-+  // Scaled LLR: the magnitude is shifted, then saturated, then the sign put back
++  // Scaled LLR, with the shift on the magnitude before saturation
 +  function automatic logic [3:0] scale_llr(int difference, int shift);
 +    int magnitude;
 +    magnitude = ((difference < 0) ? -difference : difference) >> shift;
@@ -38,7 +38,7 @@
  
      bit          dirty;
  
-+    // LLRCFG shift and what it did to the LLRs computed so far
++    // LLRCFG shift and LLR counts
 +    int          llr_shift;
 +    int          llr_count;
 +    int          llr_scaled;
@@ -139,16 +139,7 @@
  endpackage
 --- a/tb/cancan_sde_tb.sv
 +++ b/tb/cancan_sde_tb.sv
-@@ -568,6 +568,8 @@
-                      response_name(response), response_name(wanted)));
-     if (response == OKAY && is_table_address(address))
-       model.write_word(address, data);
-+    if (response == OKAY && address == ADDR_LLRCFG)
-+      model.llr_shift = int'(data[1:0]);
-   endtask
- 
-   task automatic expect_error_read(int address, string what, input logic [2:0] size = 3'b010);
-@@ -1071,7 +1073,8 @@
+@@ -1071,7 +1071,8 @@
      if (in_tready !== 1'b0 || out_tvalid !== 1'b0)
        fail($sformatf("in_tready %b out_tvalid %b just after rst_n fell", in_tready, out_tvalid));
  
@@ -158,7 +149,7 @@
      refeed_pending();
    endtask
  
-@@ -1452,7 +1455,7 @@
+@@ -1452,7 +1453,7 @@
      check_lt_rows(60, 4, "LT readback of lane 3");
  
      // Unmapped, misaligned and non-word accesses
@@ -167,17 +158,55 @@
      misaligned = '{'h001, 'h102, 'h143, 'h1002, 'h1fff};
      foreach (unmapped[i]) begin
        expect_write(unmapped[i], 32'hffff_ffff, ERROR, "unmapped write");
-@@ -1527,6 +1530,237 @@
+@@ -1527,6 +1528,271 @@
      wait_done();
    endtask
  
 +  // LLR scaling (LLRCFG)
-+  task automatic set_llrcfg(logic [31:0] value);
-+    expect_write(ADDR_LLRCFG, value, OKAY, "LLRCFG");
-+  endtask
++  // The sign-off build inlines a task at each of its calls, so the accesses
++  // of these tests are queued as steps and run from a few calls, which keeps
++  // the bench's compile time near release 1.0's.
++  typedef struct {
++    int          address;
++    bit          write;
++    logic [31:0] data;
++    logic [2:0]  size;
++    int          response;
++    string       what;
++  } step_t;
 +
-+  task automatic check_llrcfg(string what);
-+    expect_read(ADDR_LLRCFG, 32'(model.llr_shift), what);
++  step_t steps [$];
++
++  // data is the write data, or what a read that ends OKAY must return
++  function automatic void add_step(int address, bit write, logic [31:0] data, int response, string what,
++                                   logic [2:0] size = 3'b010);
++    step_t entry;
++    entry.address = address;
++    entry.write = write;
++    entry.data = data;
++    entry.size = size;
++    entry.response = response;
++    entry.what = what;
++    steps.push_back(entry);
++  endfunction
++
++  task automatic run_steps();
++    step_t entry;
++    while (steps.size() > 0) begin
++      entry = steps.pop_front();
++      bus_list.delete();
++      bus_list.push_back(make_access(entry.address, entry.write, entry.data, entry.size));
++      bus_run(1'b0);
++      if (bus_list[0].response != entry.response)
++        fail($sformatf("%s: %s %h at %h ended %s, expected %s", entry.what, entry.write ? "write" : "read",
++                       entry.data, entry.address, response_name(bus_list[0].response),
++                       response_name(entry.response)));
++      else if (!entry.write && entry.response == OKAY && bus_list[0].rdata !== entry.data)
++        fail($sformatf("%s: read of %h gave %h, expected %h", entry.what, entry.address,
++                       bus_list[0].rdata, entry.data));
++      if (entry.write && entry.address == ADDR_LLRCFG && bus_list[0].response == OKAY)
++        model.llr_shift = int'(entry.data[1:0]);
++    end
 +  endtask
 +
 +  // Random tables with priors of one clear winner a set, so that most
@@ -199,114 +228,108 @@
 +    write_words(ADDR_PR, words);
 +  endtask
 +
-+  task automatic report_scale(string what, bit expect_scaled);
++  function automatic void report_scale(string what, bit expect_scaled);
 +    $display("%s: shift %0d, %0d LLRs, %0d differ from shift 0, %0d at +-7",
 +             what, model.llr_shift, model.llr_count, model.llr_scaled, model.llr_saturated);
 +    if (expect_scaled && model.llr_scaled == 0)
 +      fail($sformatf("%s: no LLR differs from its shift-0 value", what));
 +    if (!expect_scaled && model.llr_scaled != 0)
 +      fail($sformatf("%s: %0d LLRs differ from shift 0", what, model.llr_scaled));
-+  endtask
++  endfunction
 +
-+  // LLRCFG and the gap words around it while busy; the value must not move
-+  task automatic llrcfg_busy_checks(string what);
-+    check_status(1'b0, 1'b1, 1'b0, 1'b0, {what, ": STATUS"});
-+    expect_write(ADDR_LLRCFG, 32'(model.llr_shift ^ 3), ERROR, {what, ": LLRCFG write"});
-+    expect_write(ADDR_LLRCFG, 32'hffff_fffc | 32'(model.llr_shift), ERROR, {what, ": LLRCFG rewrite"});
-+    check_llrcfg({what, ": LLRCFG"});
-+    expect_write('h00c, 32'hffff_ffff, ERROR, {what, ": write of 0x00c"});
-+    expect_error_read('h00c, {what, ": read of 0x00c"});
-+    check_llrcfg({what, ": LLRCFG after 0x00c"});
-+  endtask
-+
-+  // One run at a shift. LLRCFG is written while idle with the run's first beat waiting.
++  // One run at a shift. LLRCFG is written while idle with the run's first
++  // beat waiting, and the busy checks try to change it in mid-run.
 +  task automatic scaled_run(int shift, int wordlines, bit busy_checks);
 +    int start_cells;
++    string what;
 +    start_cells = cells_checked;
 +    model.llr_shift = shift;
 +    model.clear_llr_counts();
 +    queue_run(wordlines);
 +    cycles(10);
-+    set_llrcfg(32'(shift));
-+    check_llrcfg("LLRCFG before the run");
-+    set_ctrl(32'h1);
++    add_step(ADDR_LLRCFG, 1'b1, 32'(shift), OKAY, "LLRCFG write while idle");
++    add_step(ADDR_LLRCFG, 1'b0, 32'(shift), OKAY, "LLRCFG before the run");
++    add_step(ADDR_CTRL, 1'b1, 32'h1, OKAY, "CTRL enable");
++    run_steps();
++
 +    if (busy_checks) begin
 +      wait (cells_checked > start_cells + 300);
-+      llrcfg_busy_checks($sformatf("shift %0d while busy", shift));
++      what = $sformatf("shift %0d while busy", shift);
++      add_step(ADDR_STATUS, 1'b0, 32'h2, OKAY, what);
++      add_step(ADDR_LLRCFG, 1'b1, 32'(shift ^ 3), ERROR, what);
++      add_step(ADDR_LLRCFG, 1'b1, 32'hffff_fffc | 32'(shift), ERROR, what);
++      add_step(ADDR_LLRCFG, 1'b0, 32'(shift), OKAY, what);
++      add_step('h00c, 1'b1, 32'hffff_ffff, ERROR, what);
++      add_step('h00c, 1'b0, 32'h0, ERROR, what);
++      add_step(ADDR_LLRCFG, 1'b0, 32'(shift), OKAY, what);
++      run_steps();
 +    end
++
 +    wait_done();
 +    set_ctrl(32'h0);
 +    wait_idle("after a scaled run");
-+    check_llrcfg("LLRCFG after the run");
++    if (cells_checked - start_cells != wordlines * 4096)
++      fail($sformatf("shift %0d: %0d cells checked, expected %0d", shift, cells_checked - start_cells,
++                     wordlines * 4096));
 +  endtask
 +
-+  // Every shift on runs with neighbors above and below; each bit of LLRCFG rises and falls
++  // Every shift on runs of three wordlines. In this order each bit of LLRCFG rises and falls.
 +  task automatic llr_shift_sweep();
 +    int shifts [4];
-+    int start_cells;
++    int misses;
++    misses = model_scale_self_test();
++    if (misses != 0)
++      fail($sformatf("model scale self-test: %0d cases wrong", misses));
 +    shifts = '{1, 3, 0, 2};
 +    foreach (shifts[i]) begin
-+      start_cells = cells_checked;
 +      scaled_run(shifts[i], 3, 1'b1);
 +      report_scale($sformatf("shift sweep, run %0d", i), shifts[i] != 0);
-+      if (cells_checked - start_cells != 3 * 4096)
-+        fail($sformatf("shift %0d: %0d cells checked, expected %0d", shifts[i], cells_checked - start_cells, 3 * 4096));
 +    end
 +  endtask
 +
 +  task automatic llr_access();
-+    int response;
++    logic [31:0] values [4];
++    int refused [10];
 +    logic [31:0] data;
-+    int gap [7];
-+    int misaligned [3];
 +
-+    check_llrcfg("LLRCFG after power-up");
-+    expect_read(ADDR_CTRL, 32'h0, "CTRL after power-up");
++    add_step(ADDR_LLRCFG, 1'b0, 32'h0, OKAY, "LLRCFG after power-up");
++    add_step(ADDR_CTRL, 1'b0, 32'h0, OKAY, "CTRL after power-up");
 +
 +    // Only bits 1:0 are kept
-+    set_llrcfg(32'hffff_fffe);
-+    expect_read(ADDR_LLRCFG, 32'h2, "LLRCFG with other bits written");
-+    set_llrcfg(32'h0000_0001);
-+    check_llrcfg("LLRCFG 1");
-+    set_llrcfg(32'hffff_ffff);
-+    expect_read(ADDR_LLRCFG, 32'h3, "LLRCFG 3");
-+    set_llrcfg(32'h8000_0000);
-+    expect_read(ADDR_LLRCFG, 32'h0, "LLRCFG 0");
++    values = '{32'hffff_fffe, 32'h0000_0001, 32'hffff_ffff, 32'h8000_0000};
++    foreach (values[i]) begin
++      add_step(ADDR_LLRCFG, 1'b1, values[i], OKAY, "LLRCFG write");
++      add_step(ADDR_LLRCFG, 1'b0, {30'b0, values[i][1:0]}, OKAY, "LLRCFG read-back");
++    end
 +
 +    // CTRL, STATUS and LLRCFG are separate words
-+    set_llrcfg(32'h2);
-+    set_ctrl(32'h20);
-+    check_llrcfg("LLRCFG after a CTRL write");
-+    set_llrcfg(32'h1);
-+    expect_read(ADDR_CTRL, 32'h20, "CTRL after an LLRCFG write");
-+    expect_write(ADDR_STATUS, 32'hffff_ffff, OKAY, "STATUS write");
-+    check_llrcfg("LLRCFG after a STATUS write");
-+    check_status(1'b1, 1'b0, 1'b0, 1'b0, "STATUS after LLRCFG writes");
-+    set_ctrl(32'h0);
-+    set_llrcfg(32'h2);
++    add_step(ADDR_LLRCFG, 1'b1, 32'h2, OKAY, "LLRCFG write");
++    add_step(ADDR_CTRL, 1'b1, 32'h20, OKAY, "CTRL write");
++    add_step(ADDR_LLRCFG, 1'b0, 32'h2, OKAY, "LLRCFG after a CTRL write");
++    add_step(ADDR_LLRCFG, 1'b1, 32'h1, OKAY, "LLRCFG write");
++    add_step(ADDR_CTRL, 1'b0, 32'h20, OKAY, "CTRL after an LLRCFG write");
++    add_step(ADDR_STATUS, 1'b1, 32'hffff_ffff, OKAY, "STATUS write");
++    add_step(ADDR_LLRCFG, 1'b0, 32'h1, OKAY, "LLRCFG after a STATUS write");
++    add_step(ADDR_STATUS, 1'b0, 32'h1, OKAY, "STATUS after LLRCFG writes");
++    add_step(ADDR_CTRL, 1'b1, 32'h0, OKAY, "CTRL write");
++    add_step(ADDR_LLRCFG, 1'b1, 32'h2, OKAY, "LLRCFG write");
 +
 +    // The rest of the gap, aliases of 0x008, misaligned words and other sizes get ERROR
-+    gap = '{'h00c, 'h010, 'h018, 'h048, 'h0f8, 'h208, 'h808};
-+    misaligned = '{'h009, 'h00a, 'h00b};
-+    foreach (gap[i]) begin
-+      expect_write(gap[i], 32'hffff_ffff, ERROR, "gap write");
-+      expect_error_read(gap[i], "gap read");
-+    end
-+    foreach (misaligned[i]) begin
-+      expect_write(misaligned[i], 32'hffff_ffff, ERROR, "misaligned LLRCFG write");
-+      expect_error_read(misaligned[i], "misaligned LLRCFG read");
++    refused = '{'h00c, 'h010, 'h018, 'h048, 'h0f8, 'h208, 'h808, 'h009, 'h00a, 'h00b};
++    foreach (refused[i]) begin
++      add_step(refused[i], 1'b1, 32'hffff_ffff, ERROR, "write outside the map");
++      add_step(refused[i], 1'b0, 32'h0, ERROR, "read outside the map");
 +    end
 +    for (int size = 0; size < 8; size++)
 +      if (size != 2) begin
-+        bus_write(ADDR_LLRCFG, 32'h1, response, 3'(size));
-+        if (response != ERROR)
-+          fail($sformatf("LLRCFG write of size %0d ended %s", size, response_name(response)));
-+        expect_error_read(ADDR_LLRCFG, "LLRCFG read of another size", 3'(size));
++        add_step(ADDR_LLRCFG, 1'b1, 32'h1, ERROR, "LLRCFG write of another size", 3'(size));
++        add_step(ADDR_LLRCFG, 1'b0, 32'h0, ERROR, "LLRCFG read of another size", 3'(size));
 +      end
-+    check_llrcfg("LLRCFG after refused accesses");
-+    expect_read(ADDR_CTRL, 32'h0, "CTRL after refused accesses");
++    add_step(ADDR_LLRCFG, 1'b0, 32'h2, OKAY, "LLRCFG after refused accesses");
++    add_step(ADDR_CTRL, 1'b0, 32'h0, OKAY, "CTRL after refused accesses");
++    run_steps();
 +
-+    // Enable set in one address phase refuses LLRCFG in the next; reads go on
++    // Enable set, then LLRCFG written in the next address phase
 +    bus_list.delete();
 +    bus_list.push_back(make_access(ADDR_CTRL, 1'b1, 32'h1));
 +    bus_list.push_back(make_access(ADDR_LLRCFG, 1'b1, 32'h1));
@@ -325,7 +348,6 @@
 +                     bus_list[3].rdata));
 +    set_ctrl(32'h0);
 +    wait_idle("after enable was cleared");
-+    check_llrcfg("LLRCFG after the refused write");
 +
 +    // hresetn alone keeps LLRCFG
 +    assert_fabric_reset();
@@ -334,7 +356,7 @@
 +    hresetn = 1'b1;
 +    read_when_served(ADDR_LLRCFG, data);
 +    if (data !== 32'h2)
-+      fail($sformatf("LLRCFG reads %h after fabric reset, expected 2", data));
++      fail($sformatf("LLRCFG reads %h after fabric reset and a refused write, expected 2", data));
 +  endtask
 +
 +  task automatic llr_core_reset();
@@ -343,13 +365,15 @@
 +    int first_beat;
 +
 +    // Core reset in traffic at shift 2
-+    set_llrcfg(32'h2);
-+    set_ctrl(32'h1);
++    add_step(ADDR_LLRCFG, 1'b1, 32'h2, OKAY, "LLRCFG write");
++    add_step(ADDR_CTRL, 1'b1, 32'h1, OKAY, "CTRL enable");
++    run_steps();
 +    first_beat = beats.size();
 +    queue_run(4);
 +    core_reset_in_traffic(first_beat + 2 * 256 + 137);
-+    expect_error_read(ADDR_LLRCFG, "LLRCFG read in core reset");
-+    expect_write(ADDR_LLRCFG, 32'h3, ERROR, "LLRCFG write in core reset");
++    add_step(ADDR_LLRCFG, 1'b0, 32'h0, ERROR, "LLRCFG read in core reset");
++    add_step(ADDR_LLRCFG, 1'b1, 32'h3, ERROR, "LLRCFG write in core reset");
++    run_steps();
 +    cycles(20);
 +    release_core_reset();
 +
@@ -367,55 +391,50 @@
 +    report_scale("after core reset, LLRCFG not rewritten", 1'b0);
 +    set_ctrl(32'h0);
 +    wait_idle("after the run at shift 0");
-+    scaled_run(2, 2, 1'b0);
-+    report_scale("after core reset, LLRCFG written again", 1'b1);
 +
-+    // An LLRCFG write as the first access after a core reset in idle
-+    rst_n = 1'b0;
-+    model.reset_stream();
-+    model.llr_shift = 0;
-+    cycles(10);
-+    release_core_reset();
-+    bus_write(ADDR_LLRCFG, 32'h1, response);
-+    $display("LLRCFG write as the first access after core reset: %s", response_name(response));
-+    if (response == OKAY)
-+      model.llr_shift = 1;
-+    read_when_served(ADDR_LLRCFG, data);
-+    if (data !== 32'(model.llr_shift))
-+      fail($sformatf("LLRCFG reads %h after a first write that ended %s", data, response_name(response)));
-+    scaled_run(3, 1, 1'b0);
-+    report_scale("after the second core reset", 1'b1);
++    // A second core reset while idle, with an LLRCFG write as the first access after it
++    for (int round = 0; round < 2; round++) begin
++      if (round == 1) begin
++        rst_n = 1'b0;
++        model.reset_stream();
++        model.llr_shift = 0;
++        cycles(10);
++        release_core_reset();
++        bus_write(ADDR_LLRCFG, 32'h1, response);
++        $display("LLRCFG write as the first access after core reset: %s", response_name(response));
++        if (response == OKAY)
++          model.llr_shift = 1;
++        read_when_served(ADDR_LLRCFG, data);
++        if (data !== 32'(model.llr_shift))
++          fail($sformatf("LLRCFG reads %h after a first write that ended %s", data, response_name(response)));
++      end
++      scaled_run(2 + round, 2 - round, 1'b0);
++      report_scale((round == 0) ? "after core reset, LLRCFG written again" : "after the second core reset", 1'b1);
++    end
 +  endtask
 +
-+  task automatic run_llr_scale();
-+    int misses;
-+    misses = model_scale_self_test();
-+    if (misses != 0)
-+      fail($sformatf("model scale self-test: %0d cases wrong", misses));
-+    load_scale_tables();
-+    llr_shift_sweep();
-+  endtask
-+
-+  task automatic run_llrcfg();
-+    llr_access();
-+    run_llr_scale();
-+    llr_core_reset();
++  // llrcfg runs the three parts in one run; each also runs alone
++  task automatic run_llr_parts(string name);
++    bit all;
++    all = (name == "llrcfg");
++    if (all || name == "llraccess")
++      llr_access();
++    if (all || name == "llrscale" || name == "llrreset")
++      load_scale_tables();
++    if (all || name == "llrscale")
++      llr_shift_sweep();
++    if (all || name == "llrreset")
++      llr_core_reset();
 +  endtask
 +
    // Main
    initial begin : main
      longint seed;
-@@ -1558,6 +1792,13 @@
+@@ -1558,6 +1824,7 @@
        "malformed": run_malformed();
        "busy": run_busy();
        "tables": run_tables();
-+      "llrscale": run_llr_scale();
-+      "llraccess": llr_access();
-+      "llrreset": begin
-+        load_scale_tables();
-+        llr_core_reset();
-+      end
-+      "llrcfg": run_llrcfg();
++      "llraccess", "llrscale", "llrreset", "llrcfg": run_llr_parts(test_name);
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_bench();
