@@ -2,9 +2,9 @@
 
 ECO1_MUTANT_DIR := $(ECO1_DIR)/mutants
 ECO1_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
-ECO1_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(f.removeprefix("build/eco1/src/") for f in json.load(open(sys.argv[1]))["files"]))' eco/design_eco1.json 2>/dev/null)
+ECO1_MUTANT_RTL = $(patsubst $(ECO1_SRC)/%,%,$(ECO1_RTL_FILES))
 
-eco1_mutants = POPPY=$(POPPY) SIM_THREADS=$(SIM_THREADS) ECO1_RTL_FILES="$(ECO1_RTL_FILES)" \
+eco1_mutants = POPPY=$(POPPY) SIM_THREADS=$(SIM_THREADS) ECO1_RTL_FILES="$(ECO1_MUTANT_RTL)" \
   BENCH_MODELS="$(addprefix $(CURDIR)/,$(SRAM_MODELS)) $(SIM_DIR)/cells/asap7_R.v" \
   tools/eco1_mutants.sh $(ECO1_SRC) $(1) $(2)
 
@@ -14,7 +14,7 @@ eco1_mutants = POPPY=$(POPPY) SIM_THREADS=$(SIM_THREADS) ECO1_RTL_FILES="$(ECO1_
 # bench's own FAIL line in one of the tests its patch names.
 eco1-mutants: $(ECO1_SRC)/applied $(SIM_DIR)/cells/asap7_R.v
 	@test -n "$(ECO1_MUTANTS)" || { echo "no mutant patches in eco/mutants"; exit 1; }
-	@test -n "$(ECO1_RTL_FILES)" || { echo "no RTL files in eco/design_eco1.json"; exit 1; }
+	@test -n "$(ECO1_MUTANT_RTL)" || { echo "no RTL files for the patched sources"; exit 1; }
 	rm -rf $(ECO1_MUTANT_DIR)
 	mkdir -p $(ECO1_MUTANT_DIR)
 	@$(call eco1_mutants,$(ECO1_MUTANT_DIR),$(ECO1_MUTANTS)) > $(ECO1_MUTANT_DIR)/table.txt; status=$$?; \
