@@ -2,7 +2,7 @@ The lane copy of the shift is loaded only on the gated result clock.
 Tests: llrscale
 --- a/rtl/cancan_lane_llr.sv
 +++ b/rtl/cancan_lane_llr.sv
-@@ -101,7 +101,7 @@
+@@ -102,7 +102,7 @@
    // LLRCFG is written only while the engine is idle, and the copy beside
    // the LLR logic takes it on every edge, so the long wire from the host is
    // an ordinary one-cycle path.

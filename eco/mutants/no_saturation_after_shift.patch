@@ -1,13 +1,13 @@
-The shifted magnitude is cut to four bits without saturating at 7.
+The shifted magnitude is saturated at 7 only at shift 0, and cut to three bits otherwise.
 Tests: llrscale
 --- a/rtl/cancan_lane_llr.sv
 +++ b/rtl/cancan_lane_llr.sv
-@@ -44,7 +44,7 @@
-     difference = signed'({1'b0, one}) - signed'({1'b0, zero});
-     magnitude = difference[6] ? 6'(-difference) : difference[5:0];
+@@ -45,7 +45,7 @@
+     positive = one >= zero;
+     magnitude = positive ? one - zero : zero - one;
      scaled = magnitude >> shift;
--    limited = (scaled > 6'd7) ? 4'd7 : scaled[3:0];
-+    limited = (shift == 2'd0 && scaled > 6'd7) ? 4'd7 : scaled[3:0];
-     return difference[6] ? 4'(-limited) : limited;
+-    limited = (scaled > 6'd7) ? 3'd7 : scaled[2:0];
++    limited = (shift == 2'd0 && scaled > 6'd7) ? 3'd7 : scaled[2:0];
+     return positive ? {1'b0, limited} : 4'(-{1'b0, limited});
    endfunction
  
