@@ -158,14 +158,39 @@
      misaligned = '{'h001, 'h102, 'h143, 'h1002, 'h1fff};
      foreach (unmapped[i]) begin
        expect_write(unmapped[i], 32'hffff_ffff, ERROR, "unmapped write");
-@@ -1527,6 +1528,271 @@
+@@ -1527,6 +1528,339 @@
      wait_done();
    endtask
  
 +  // LLR scaling (LLRCFG)
-+  // The sign-off build inlines a task at each of its calls, so the accesses
-+  // of these tests are queued as steps and run from a few calls, which keeps
-+  // the bench's compile time near release 1.0's.
++  // The sign-off build inlines a task at each of its calls, which made the
++  // bench's compile time grow with every access these tests added. Their
++  // accesses go through one bus process instead, started by bus_call.
++  bit bus_request = 1'b0;
++  bit bus_request_burst = 1'b0;
++
++  initial begin : bus_server
++    forever begin
++      wait (bus_request);
++      bus_run(bus_request_burst);
++      bus_request = 1'b0;
++    end
++  end
++
++  task automatic bus_call(bit burst);
++    bus_request_burst = burst;
++    bus_request = 1'b1;
++    wait (!bus_request);
++  endtask
++
++  task automatic single_access(int address, bit write, logic [31:0] data, logic [2:0] size,
++                               output int response, output logic [31:0] rdata);
++    bus_list.delete();
++    bus_list.push_back(make_access(address, write, data, size));
++    bus_call(1'b0);
++    response = bus_list[0].response;
++    rdata = bus_list[0].rdata;
++  endtask
 +  typedef struct {
 +    int          address;
 +    bit          write;
@@ -192,40 +217,78 @@
 +
 +  task automatic run_steps();
 +    step_t entry;
++    int response;
++    logic [31:0] rdata;
 +    while (steps.size() > 0) begin
 +      entry = steps.pop_front();
-+      bus_list.delete();
-+      bus_list.push_back(make_access(entry.address, entry.write, entry.data, entry.size));
-+      bus_run(1'b0);
-+      if (bus_list[0].response != entry.response)
++      single_access(entry.address, entry.write, entry.data, entry.size, response, rdata);
++      if (response != entry.response)
 +        fail($sformatf("%s: %s %h at %h ended %s, expected %s", entry.what, entry.write ? "write" : "read",
-+                       entry.data, entry.address, response_name(bus_list[0].response),
-+                       response_name(entry.response)));
-+      else if (!entry.write && entry.response == OKAY && bus_list[0].rdata !== entry.data)
-+        fail($sformatf("%s: read of %h gave %h, expected %h", entry.what, entry.address,
-+                       bus_list[0].rdata, entry.data));
-+      if (entry.write && entry.address == ADDR_LLRCFG && bus_list[0].response == OKAY)
++                       entry.data, entry.address, response_name(response), response_name(entry.response)));
++      else if (!entry.write && entry.response == OKAY && rdata !== entry.data)
++        fail($sformatf("%s: read of %h gave %h, expected %h", entry.what, entry.address, rdata, entry.data));
++      if (entry.write && entry.address == ADDR_LLRCFG && response == OKAY)
 +        model.llr_shift = int'(entry.data[1:0]);
 +    end
 +  endtask
 +
++  // Reads until served, as read_when_served
++  task automatic served_read(int address, output logic [31:0] data);
++    int response;
++    for (int tries = 0; tries < 40; tries++) begin
++      single_access(address, 1'b0, '0, 3'b010, response, data);
++      if (response == OKAY)
++        return;
++    end
++    fail($sformatf("read of %h still ERROR after 40 tries", address));
++  endtask
++
++  task automatic idle_wait(string what);
++    int response;
++    logic [31:0] data;
++    for (int tries = 0; tries < 60; tries++) begin
++      single_access(ADDR_STATUS, 1'b0, '0, 3'b010, response, data);
++      if (response == OKAY && data[0])
++        return;
++    end
++    fail($sformatf("%s: STATUS never showed idle", what));
++  endtask
++
 +  // Random tables with priors of one clear winner a set, so that most
-+  // differences of the state minima lie between 8 and 63
++  // differences of the state minima lie between 8 and 63, and in sets 1 and
++  // 3 mostly above 24, which saturates at shifts 1 and 2. Bursts of UP, LO,
++  // BL, PR and then each half row of LT.
 +  task automatic load_scale_tables();
-+    logic [31:0] words [$];
++    int address;
++    int count;
 +    int winner;
 +    int value;
-+
-+    load_tables();
-+    words.delete();
-+    for (int p = 0; p < 4; p++) begin
-+      winner = traffic_random.range(0, 7);
-+      for (int s = 0; s < 8; s++) begin
-+        value = (s == winner) ? traffic_random.range(0, 8) : traffic_random.range(8, 63);
-+        words.push_back({traffic_random.next() & 32'hffff_ffc0, 6'(value)});
++    for (int block = 0; block < 4 + 128; block++) begin
++      case (block)
++        0: begin address = ADDR_UP; count = 8; end
++        1: begin address = ADDR_LO; count = 8; end
++        2: begin address = ADDR_BL; count = 16; end
++        3: begin address = ADDR_PR; count = 32; end
++        default: begin address = ADDR_LT + 32 * (block - 4); count = 8; end
++      endcase
++      bus_list.delete();
++      for (int i = 0; i < count; i++) begin
++        if (block == 3) begin
++          if (i % 8 == 0)
++            winner = traffic_random.range(0, 7);
++          value = (i % 8 == winner) ? traffic_random.range(0, 8) : traffic_random.range((i / 8 % 2 == 1) ? 24 : 8, 63);
++          bus_list.push_back(make_access(address + 4 * i, 1'b1, {traffic_random.next() & 32'hffff_ffc0, 6'(value)}));
++        end else begin
++          bus_list.push_back(make_access(address + 4 * i, 1'b1, traffic_random.next()));
++        end
 +      end
++      bus_call(1'b1);
++      foreach (bus_list[i])
++        if (bus_list[i].response != OKAY)
++          fail($sformatf("table write to %h ended %s", bus_list[i].address, response_name(bus_list[i].response)));
++        else
++          model.write_word(bus_list[i].address, bus_list[i].wdata);
 +    end
-+    write_words(ADDR_PR, words);
 +  endtask
 +
 +  function automatic void report_scale(string what, bit expect_scaled);
@@ -266,8 +329,9 @@
 +    end
 +
 +    wait_done();
-+    set_ctrl(32'h0);
-+    wait_idle("after a scaled run");
++    add_step(ADDR_CTRL, 1'b1, 32'h0, OKAY, "CTRL write");
++    run_steps();
++    idle_wait("after a scaled run");
 +    if (cells_checked - start_cells != wordlines * 4096)
 +      fail($sformatf("shift %0d: %0d cells checked, expected %0d", shift, cells_checked - start_cells,
 +                     wordlines * 4096));
@@ -335,7 +399,7 @@
 +    bus_list.push_back(make_access(ADDR_LLRCFG, 1'b1, 32'h1));
 +    bus_list.push_back(make_access(ADDR_LLRCFG, 1'b0, '0));
 +    bus_list.push_back(make_access(ADDR_STATUS, 1'b0, '0));
-+    bus_run(1'b0);
++    bus_call(1'b0);
 +    if (bus_list[0].response != OKAY)
 +      fail($sformatf("CTRL write before an LLRCFG write ended %s", response_name(bus_list[0].response)));
 +    if (bus_list[1].response != ERROR)
@@ -346,15 +410,16 @@
 +    if (bus_list[3].response != OKAY || bus_list[3].rdata !== 32'h0)
 +      fail($sformatf("STATUS read with enable set ended %s with %h", response_name(bus_list[3].response),
 +                     bus_list[3].rdata));
-+    set_ctrl(32'h0);
-+    wait_idle("after enable was cleared");
++    add_step(ADDR_CTRL, 1'b1, 32'h0, OKAY, "CTRL write");
++    run_steps();
++    idle_wait("after enable was cleared");
 +
 +    // hresetn alone keeps LLRCFG
 +    assert_fabric_reset();
 +    @(posedge hclk);
 +    #(DRIVE_DELAY);
 +    hresetn = 1'b1;
-+    read_when_served(ADDR_LLRCFG, data);
++    served_read(ADDR_LLRCFG, data);
 +    if (data !== 32'h2)
 +      fail($sformatf("LLRCFG reads %h after fabric reset and a refused write, expected 2", data));
 +  endtask
@@ -378,19 +443,22 @@
 +    release_core_reset();
 +
 +    // The first access served after the reset reads 0
-+    read_when_served(ADDR_LLRCFG, data);
++    served_read(ADDR_LLRCFG, data);
 +    if (data !== 32'h0)
 +      fail($sformatf("LLRCFG reads %h after core reset, expected 0", data));
-+    after_core_reset("after core reset at shift 2");
++    add_step(ADDR_CTRL, 1'b0, 32'h0, OKAY, "CTRL after core reset at shift 2");
++    add_step(ADDR_STATUS, 1'b0, 32'h1, OKAY, "STATUS after core reset at shift 2");
 +
 +    // Software that sets only enable again gets shift 0
++    add_step(ADDR_CTRL, 1'b1, 32'h1, OKAY, "CTRL enable");
++    run_steps();
 +    model.clear_llr_counts();
-+    set_ctrl(32'h1);
 +    queue_run(2);
 +    wait_done();
 +    report_scale("after core reset, LLRCFG not rewritten", 1'b0);
-+    set_ctrl(32'h0);
-+    wait_idle("after the run at shift 0");
++    add_step(ADDR_CTRL, 1'b1, 32'h0, OKAY, "CTRL write");
++    run_steps();
++    idle_wait("after the run at shift 0");
 +
 +    // A second core reset while idle, with an LLRCFG write as the first access after it
 +    for (int round = 0; round < 2; round++) begin
@@ -400,11 +468,11 @@
 +        model.llr_shift = 0;
 +        cycles(10);
 +        release_core_reset();
-+        bus_write(ADDR_LLRCFG, 32'h1, response);
++        single_access(ADDR_LLRCFG, 1'b1, 32'h1, 3'b010, response, data);
 +        $display("LLRCFG write as the first access after core reset: %s", response_name(response));
 +        if (response == OKAY)
 +          model.llr_shift = 1;
-+        read_when_served(ADDR_LLRCFG, data);
++        served_read(ADDR_LLRCFG, data);
 +        if (data !== 32'(model.llr_shift))
 +          fail($sformatf("LLRCFG reads %h after a first write that ended %s", data, response_name(response)));
 +      end
@@ -430,7 +498,7 @@
    // Main
    initial begin : main
      longint seed;
-@@ -1558,6 +1824,7 @@
+@@ -1558,6 +1892,7 @@
        "malformed": run_malformed();
        "busy": run_busy();
        "tables": run_tables();
