@@ -433,8 +433,7 @@ the engine is idle, as the tables. No cell is in flight when the shift
 changes, so every cell of a run is decoded with one shift. Each lane holds
 its own copy of the shift, loaded on every clock, which cannot be seen at
 the ports. In release 1.0 the word 0x008 is not mapped and gets ERROR. The
-rest of the gap between STATUS and UP (0x00C to 0x0FC) is not mapped in
-either release.
+words from 0x00C to 0x0FC are not mapped in either release.
 
 Access outcomes
 ---------------
@@ -451,7 +450,7 @@ Access outcomes
    * - write to LLRCFG while not idle (from release 1.1)
      - ERROR, LLRCFG keeps its value
    * - read of LLRCFG (from release 1.1)
-     - OKAY at any time, bits 31:2 are 0
+     - OKAY whether idle or busy, bits 31:2 are 0
    * - access to 0x00C or another word from 0x00C to 0x0FC
      - ERROR, nothing changes (in release 1.0 also at 0x008)
    * - read of LT while not idle
