@@ -15,8 +15,11 @@ test:
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci
 
+# The own mutants of the new logic must all be killed, and an equivalent
+# change must survive them.
 test-bench-eco1: eco1-sources
 	signoff run $(SIGNOFF_ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_eco1
+	$(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad
 
 # The flow through placement, equivalence of its netlist, the floorplan and
 # stall checks with their bad inputs, and the early check of constraints and
@@ -44,7 +47,8 @@ signoff-checks: final views
 
 signoff-checks-eco1: eco1-final eco1-views
 	$(MAKE) --no-print-directory eco1-stall-slack eco1-stall-slack-bad eco1-shift-nets eco1-views-check \
-	  eco1-lef-check eco1-lef-pins eco1-lef-pins-bad eco1-scan-shift eco1-xcheck eco1-equivalence
+	  eco1-lef-check eco1-lef-pins eco1-lef-pins-bad eco1-scan-shift eco1-xcheck eco1-equivalence \
+	  eco1-mutants eco1-mutants-bad
 	$(MAKE) --no-print-directory hold-buffers ODB_FILE=$(ECO1_RESULTS)/6_final.odb
 
 # The two runs go side by side, in about 10 GB each.
