@@ -175,7 +175,7 @@ eco1-lef-pins-bad: $(ECO1_VIEWS)/cancan_sde.lef $(VIEWS)/cancan_sde.lef eco/lef_
 # The [frozen] exceptions from the ECO run's lists
 .PHONY: eco1-frozen-except
 eco1-frozen-except: $(ECO1_RESULTS)/6_1_fill.odb eco/frozen_except.py
-	python3 eco/frozen_except.py $(ECO1_REPORTS)/eco1_swept.txt $(ECO1_CONES) eco/llr_scaling_frozen.toml
+	python3 eco/frozen_except.py $(ECO1_REPORTS)/eco1_swept.txt $(ECO1_CONES) $(ECO1_REPORTS)/eco1_scan_links.txt eco/llr_scaling_frozen.toml
 	git diff --stat -- eco/llr_scaling_frozen.toml
 
 # Own simulations on the ECO netlist and the patched RTL

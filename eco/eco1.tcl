@@ -189,10 +189,14 @@ foreach register $eco_new_registers {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> size flavor]} {
         error "eco1: new register $name is a $master, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavor] $name]
+    # Brackets in the database's instance names are escaped, as the flow
+    # stores the synthesized registers' names, or the DEF reads them as bus
+    # bits and its parasitics no longer match the netlist.
+    set stored [string map {[ \\[ ] \\]} $name]
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavor] $stored]
     foreach {pin net_name} $pins {
         if {$pin eq "CLK"} {
-            dict set clock_of $name $net_name
+            dict set clock_of $stored $net_name
             continue
         }
         [$inst findITerm $pin] connect [map_net $net_name]
@@ -397,6 +401,20 @@ proc scan_link_load {flop} {
     return NULL
 }
 
+# The flop whose SI a link load leads to
+proc link_end {pin} {
+    set inst [$pin getInst]
+    while {[[$pin getMTerm] getName] ne "SI"} {
+        set out [[lindex [output_pins $inst] 0] getNet]
+        set pin NULL
+        foreach load [$out getITerms] {
+            if {[$load isInputSignal]} { set pin $load }
+        }
+        set inst [$pin getInst]
+    }
+    return [$inst getName]
+}
+
 set leaf_roots [dict create]
 set chain_flops {}
 foreach inst [$block getInsts] {
@@ -471,12 +489,13 @@ foreach flop $new_flops {
     [$flop findITerm CLK] connect $leaf
     [$flop findITerm SE] connect [[$best findITerm SE] getNet]
     set load [scan_link_load $best]
+    set successor [link_end $load]
     $load disconnect
     $load connect [[$flop findITerm QN] getNet]
     [$flop findITerm SI] connect [[$best findITerm QN] getNet]
     lappend chain_flops $flop
-    puts $link_file [format "%s: clock leaf %s (driver %.1f um away), scan after %s (%.1f um)" $name [$leaf getName] \
-        [expr {$leaf_distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
+    puts $link_file [format "%s: clock leaf %s (driver %.1f um away), scan after %s (%.1f um), before %s" $name [$leaf getName] \
+        [expr {$leaf_distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}] $successor]
 }
 close $link_file
 say "stitched [llength $new_flops] new flops into the scan chains"
@@ -578,18 +597,20 @@ lassign [route_changed pins_before] routed violations
 say "routed $routed changed nets, $violations router violations"
 
 # Repair on the extracted wires
-# As in the release's own ECO stage, one round on extracted parasitics with
-# the old cells held, then the changed nets are routed again.
+# One round on extracted parasitics with the old cells held, then the
+# changed nets are routed again. The round runs whenever setup is short of
+# its 30 ps margin, since the placement estimate of the LLR paths has read
+# about 28 ps better than their extraction.
 lassign [extracted_slack eco1_routed] setup hold
 say [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+if {$setup < 30 || $hold < 0} {
     set pins_routed [dict create]
     foreach net [signal_nets $block] {
         dict set pins_routed [$net getName] [net_pins $net]
     }
     global_route -start_incremental
     hold_old 1
-    repair_timing -setup_margin 10 -hold_margin 5 -repair_tns 100
+    repair_timing -setup_margin 30 -hold_margin 5 -repair_tns 100
     legalize_new
     hold_old 0
     lassign [route_changed pins_routed] routed violations

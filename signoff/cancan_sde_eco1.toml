@@ -81,7 +81,8 @@ reason = "the slave decodes every beat on its own, so the burst type, protection
 # ECO 1 against the release 1.0 layout
 # The start is release 1.0's final layout. The patch copies the fan-in cones
 # of 42 changed registers (701 cells) and adds 8 registers, so the frozen
-# figures are bounded from that size before the first ECO run: the cones and
+# figures were bounded from that size before the first ECO run (one of the
+# 42, the slave's state[1], later proved unchanged and was dropped): the cones and
 # flops, with room for repeaters on the shift nets and hold buffers on the
 # new paths, the old cones that the sweep removes, no old cell resized or
 # moved, and the changed nets with the neighbours that the router moves.
