@@ -159,8 +159,8 @@ The ``llrcfg`` test run holds three parts that can also be run alone:
        Repeaters are allowed in free sites along the nets. The nets are
        buffered on placement estimates, then routed, extracted and repaired
        again.
-     - ECO run record (slack, slew and capacitance of the LLRCFG nets at SS
-       and FF)
+     - run 024 (``make eco1-shift-nets``: length, load, slew and slack of
+       every LLRCFG net at SS and FF)
    * - E3
      - Swept saturation gates are removed cells, the new flops are new clock
        sinks and the router moves untouched neighbors, so the frozen check
@@ -171,6 +171,7 @@ The ``llrcfg`` test run holds three parts that can also be run alone:
        exceptions with their reasons, and nets rerouted are recorded beside
        nets changed.
      - the ECO sign-off's frozen check, passing with the listed exceptions
+       (runs 024 and 025)
    * - E4
      - Tables in fine units and LLRCFG = 2, then ``rst_n`` alone. The tables
        survive, CTRL clears and software sets enable again, but LLRCFG is 0
@@ -186,5 +187,5 @@ The ``llrcfg`` test run holds three parts that can also be run alone:
      - minor
      - LLRCFG and its copies become a source group of the script, with a bad
        input that holds a multicycle path from them.
-     - the stall and broadcast slack run on the ECO layout, with the new bad
-       input
+     - ``make eco1-stall-slack`` on the ECO layout and
+       ``make eco1-stall-slack-bad`` (run 024)

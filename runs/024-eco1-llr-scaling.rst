@@ -73,6 +73,12 @@ hold +10.0 ps at FF in the flow's view) and takes about half a minute.
      - +33.8
      - +32.4, +9.9
      - 733, 356
+   * - f
+     - escaped flop names, ``state[1]`` kept, 30 ps routed repair
+     - +50.2
+     - +22.6
+     - +31.0, +9.9
+     - 734, 340
 
 Run a placed each shift copy at the mean of all its pins. The three copies
 share their data net with the host's read logic, so they were pulled 40 um
@@ -105,78 +111,110 @@ extracted wires of runs c and d added to the estimate, and the new cells
 are sized and given faster threshold voltages then. The routed SS slack came
 to +33.8 ps, and the last repair round rerouted 14 nets.
 
+A partial sign-off of run e's layout (see below) then failed on two
+things that run f mends. Parasitics were missing or partial on 30 nets,
+every one of them a net of a new flop: the script had named the new flops
+with bare brackets (``shift_copy[0]``), which the DEF reads as bus bits, so
+the extraction no longer matched the netlist's pins. The flow stores every
+synthesized register with escaped brackets, and the new flops now are too.
+The frozen check also proved the slave's ``state[1]`` unchanged (the refused
+access goes to ERROR_FIRST or to ISSUE, 100 or 001, so bit 1 is 0 either
+way), so it left the list of changed registers and keeps its old cone,
+which sweeps 16 fewer gates. With that cone the routed SS slack came to
++22.6 ps, so the repair on extracted wires now runs until setup has 30 ps
+of margin (15 nets rerouted), which gave +31.0 ps.
+
 No pipeline stage was added: latency stays at 15 cycles.
 
 Result
 ------
 
+Run f is the layout of record for ECO 1.
+
 .. code-block:: text
 
+    cone_patch: 41 changed and 8 new registers, 708 cells, 753 internal nets, 324 boundary nets
     ECO1 start: setup 55.7 ps at SS, hold 10.0 ps at FF
-    ECO1 added 717 cells, 8 of them flops
-    ECO1 swept 356 cells of the old cones
+    ECO1 added 716 cells, 8 of them flops
+    ECO1 swept 340 cells of the old cones
     ECO1 placed the new cells, largest move in legalization 7.5 um
     ECO1 stitched 8 new flops into the scan chains
-    ECO1 placement estimates: setup 51.6 ps at SS
-    ECO1 routed 1224 changed nets, 0 router violations
-    ECO1 routed: setup 33.8 ps at SS, hold -1.5 ps at FF
-    ECO1 repair round: routed 14 changed nets, 0 router violations
-    ECO1 end: setup 32.4 ps at SS, hold 9.9 ps at FF, 0 router violations, 25 s
-    ECO1 cells: 733 added, 356 swept, 0 resized, 0 moved; nets: 1232 changed
+    ECO1 placement estimates: setup 50.2 ps at SS
+    ECO1 routed 1227 changed nets, 0 router violations
+    ECO1 routed: setup 22.6 ps at SS, hold -1.3 ps at FF
+    ECO1 repair round: routed 15 changed nets, 0 router violations
+    ECO1 end: setup 31.0 ps at SS, hold 9.9 ps at FF, 0 router violations, 45 s
+    ECO1 cells: 734 added, 340 swept, 0 resized, 0 moved; nets: 1233 changed
 
-The new flops' scan links (``eco1_scan_links.txt``):
+The new flops' scan links (``eco1_scan_links.txt``, names shortened):
 
 .. code-block:: text
 
-    g_lane[0]...shift_copy[0]: clock leaf clknet_leaf_2_clk_tap_net_0 (driver 2.1 um away), scan after g_lane[0]...lower_one_q[0] (0.9 um)
-    g_lane[1]...shift_copy[0]: clock leaf clknet_leaf_8_clk_tap_net_2 (driver 8.2 um away), scan after g_lane[1]...lower_one_q[3] (0.5 um)
-    g_lane[2]...shift_copy[0]: clock leaf clknet_leaf_2_clk_tap_net_3 (driver 21.7 um away), scan after g_lane[2]...lower_one_q[3] (0.6 um)
-    u_host.u_regs.llrcfg_shift[0]: clock leaf clknet_leaf_18_clk_tap_net_2 (driver 8.8 um away), scan after g_lane[1]...metric[15][0] (7.7 um)
+    lane 0 shift_copy[0]: leaf clknet_leaf_2_clk_tap_net_0 (driver 1.2 um away), after lower_one_q[0] (1.2 um), before lower_zero_q[2]
+    lane 0 shift_copy[1]: leaf clknet_leaf_3_clk_tap_net_0 (driver 1.7 um away), after shift_copy[0] (1.1 um)
+    lane 1 shift_copy[0]: leaf clknet_leaf_8_clk_tap_net_2 (driver 8.6 um away), after lower_one_q[0] (0.9 um), before lower_one_q[2]
+    lane 1 shift_copy[1]: leaf clknet_leaf_8_clk_tap_net_2 (driver 5.9 um away), after llr[7] (0.3 um), before llr[5]
+    lane 2 shift_copy[0]: leaf clknet_leaf_2_clk_tap_net_3 (driver 21.6 um away), after lower_one_q[3] (0.6 um), before middle_zero_q[1]
+    lane 2 shift_copy[1]: leaf clknet_leaf_2_clk_tap_net_3 (driver 20.3 um away), after lower_one_q[2] (1.2 um), before lower_one_q[4]
+    llrcfg_shift[0]:      leaf clknet_leaf_7_clk_tap_net_1 (driver 4.7 um away), after g_prior[5].word[1] (5.2 um), before g_prior[29].word[1]
+    llrcfg_shift[1]:      leaf clknet_leaf_7_clk_tap_net_1 (driver 3.1 um away), after llrcfg_shift[0] (1.6 um)
 
-Each ``[1]`` bit follows its ``[0]`` bit on the same leaf.
+The copies of lane 2 hang on a leaf whose buffer is 21 um away, the nearest
+ungated leaf there, so each has a 20 um clock stub.
 
 The shift broadcast (``make eco1-shift-nets``) runs from each LLRCFG bit
-through an inverter and four repeaters that the repair put in along the
-strip, in segments of 41 to 111 um:
+through an inverter and repeaters that the repair put in along the strip,
+in segments of 40 to 102 um:
 
 .. code-block:: text
 
     corner SS
     net            driver                   fanout  wire_um  cap_fF  slew_ps  slack_ps
-    eco1_net_391   llrcfg_shift[0]               3     42.5    8.47    139.6     488.0
-    net5335        load_slew6288                 2     99.4   12.56    106.1     488.0
-    net5338        load_slew6291                 2    111.1   16.96    113.5     569.9
+    eco1_net_390   llrcfg_shift[0]               3     39.5    8.23    136.2     480.1
+    eco1_net_391   eco1_cell_269                 3     44.4    7.54    130.9     480.1
+    net5335        load_slew6288                 2    101.5   14.44    123.4     480.1
+    net5336        load_slew6289                 1     99.4   12.02    104.8     493.0
     corner FF
-    eco1_net_391   llrcfg_shift[0]               3     42.5    8.78     62.0     716.1
-    net5338        load_slew6291                 2    111.1   17.14     71.5     751.3
+    eco1_net_390   llrcfg_shift[0]               3     39.5    8.54     60.7     711.9
+    net5335        load_slew6288                 2    101.5   14.63     62.6     711.9
 
-Slack here is the worst setup path through the net. The stall and broadcast
-slack table (``make eco1-stall-slack``) takes LLRCFG and its copies as the
-source group ``llr_shift``: worst setup +356.4 ps at SS
-(``g_lane[2]...shift_copy[1]``), worst hold +25.0 ps at FF, no exception on
-them, and every cone endpoint checked. Its bad input holds a multicycle path
-from the group, and the script refuses it (``make eco1-stall-slack-bad``).
+Slack here is the worst setup path through the net. The worst slew, 136 ps
+at SS, is far inside the 320 ps limit. The stall and broadcast slack table
+(``make eco1-stall-slack``) takes LLRCFG and its copies as the source group
+``llr_shift``: worst setup +351.8 ps at SS (``g_lane[0]...shift_copy[1]``),
+worst hold +25.0 ps at FF, no exception on them, and every cone endpoint
+checked. Its bad input holds a multicycle path from the group, and the
+script refuses it (``make eco1-stall-slack-bad``).
+
+Hold buffers by kind: 177 scan link, 754 SRAM input, 481 functional (1,412,
+against 1,405 in release 1.0).
 
 First sign-off reading
 ----------------------
 
-A partial sign-off run on this layout (``--only`` frozen, equiv, rtl,
+A partial sign-off run on run e's layout (``--only`` frozen, equiv, rtl,
 structure, crossings, slack, clocks, electrical, goals, placement, routing)
 passed every group but ``frozen``, which failed exactly on the changes that
 the plan calls exceptions: 356 removed cells under placement and 8 added
 sinks under the clock tree. Ports, pins, pin order and outline passed. The
 exceptions are now generated from the run's lists into
-``eco/llr_scaling_frozen.toml`` (``make eco1-frozen-except``), with the 42
-changed registers, and ``logic`` joined the kept items.
+``eco/llr_scaling_frozen.toml`` (``make eco1-frozen-except``), with the
+changed registers and the old flops that follow a new one in its chain, and
+``logic`` joined the kept items. On run f's layout ``frozen`` passes all 8
+items (340 placement, 8 clock tree and 54 logic exceptions used), and so
+does ``parasitics``.
 
-What the equivalence and the own checks gave on this layout: the routed
+What the equivalence and the own checks gave on run e's layout: the routed
 netlist equals the patched RTL (equivalence, without x as don't-care), the
 scan shift test passes through all eight chains, now 1,232 to 1,234 flops
 long, and the four-state reset check passes on the patched RTL and the ECO
 netlist. The hand-off views pass the Liberty check (0 of 1,282 arcs off at
 SS and FF), the LEF check and the comparison with release 1.0's pins (231
-pins equal). Hold buffers by kind: 178 scan link, 754 SRAM input, 481
-functional (1,413, against 1,405 in release 1.0).
+pins equal). The whole sign-off of run f's layout is run 025.
 
-Not settled here: the whole sign-off of the ECO configuration, which the
-release record names.
+Note that the setup arcs of the AHB inputs in the ECO's Liberty model are up
+to 350 ps longer than release 1.0's (``haddr[4]`` to ``hclk``, 183 to 531 ps
+at SS): the slave's new decode is built of the synthesized netlist's RVT
+cells spread along the nets from the port buffers, where release 1.0's
+repair had left faster cells. They stay inside the 1.0 ns input budget with
++338 ps of slack at SS.
