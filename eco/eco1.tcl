@@ -600,17 +600,20 @@ say "routed $routed changed nets, $violations router violations"
 # One round on extracted parasitics with the old cells held, then the
 # changed nets are routed again. The round runs whenever setup is short of
 # its 30 ps margin, since the placement estimate of the LLR paths has read
-# about 28 ps better than their extraction.
+# about 28 ps better than their extraction, or hold of the flow's 10 ps. The
+# scan links of the new flops run between ungated and gated leaves, and
+# sign-off read one 3 ps above zero after a repair to 5 ps.
+set hold_margin 10
 lassign [extracted_slack eco1_routed] setup hold
 say [format "routed: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
-if {$setup < 30 || $hold < 0} {
+if {$setup < 30 || $hold < $hold_margin} {
     set pins_routed [dict create]
     foreach net [signal_nets $block] {
         dict set pins_routed [$net getName] [net_pins $net]
     }
     global_route -start_incremental
     hold_old 1
-    repair_timing -setup_margin 30 -hold_margin 5 -repair_tns 100
+    repair_timing -setup_margin 30 -hold_margin $hold_margin -repair_tns 100
     legalize_new
     hold_old 0
     lassign [route_changed pins_routed] routed violations
