@@ -316,7 +316,7 @@ Resets
    * - ``rst_n``
      - ``clk``
      - input register, line-buffer state, pipeline, output skid, CTRL, error
-       bits
+       bits, and from release 1.1 LLRCFG
      - tables and likelihood SRAMs
    * - ``hresetn``
      - ``hclk``
@@ -504,6 +504,36 @@ Hand-off views
 The views hold one SDC, for func mode. For shift mode the top takes the
 block's shift constraints, ``constraints/cancan_sde_shift.sdc``, which hold
 every port budget at 2,000 ps at 5 ns.
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1, LLR scaling, made on release 1.0's routed database.
+For the top it changes one register and the block's timing model, and
+nothing physical.
+
+Software gains LLRCFG at 0x008 (Cancan-SDE interface, section Registers).
+Its two bits set the shift that scales every LLR, written only while the
+engine is idle, as the tables are. ``rst_n`` clears it together with CTRL,
+so the firmware that sets enable again after a core reset must write LLRCFG
+again as well. With LLRCFG at 0, its reset value, the block decodes exactly
+as release 1.0, so release 1.0 firmware runs unchanged. 0x00C and the rest
+of the gap below the tables still answer ERROR.
+
+The outline, pins, pin order, supply pins, grid, port budgets and clock tree
+are release 1.0's. The ECO's sign-off holds them frozen against release
+1.0's final layout, and its LEF has the same 231 pins, in order, direction,
+layer and shape (``make eco1-lef-pins``). The top takes the 1.1 views from
+``make eco1-views`` (``build/eco1/views``), which are written from the ECO
+database as the 1.0 views are from theirs, and it must time against the 1.1
+models: the setup arcs of the AHB inputs to ``hclk`` are up to 340 ps longer
+than release 1.0's (``haddr[4]``, 183 to 517 ps at SS in the first row of
+the table), since the slave's new decode sits in the ECO's cells. They stay
+inside the 1.0 ns input budget, with +345.6 ps of slack at SS on the ECO
+layout (run 024, run f with the 10 ps hold margin, which run 025 signs off).
+
+Latency stays at 15 cycles and throughput at 3.1865 Gcell/s on the workload
+(run 025).
 
 Not checked, and estimates
 --------------------------

@@ -79,6 +79,12 @@ hold +10.0 ps at FF in the flow's view) and takes about half a minute.
      - +22.6
      - +31.0, +9.9
      - 734, 340
+   * - g
+     - the flow's 10 ps hold margin in the routed repair
+     - +50.2
+     - +22.6
+     - +31.0, +9.9
+     - 736, 340
 
 Run a placed each shift copy at the mean of all its pins. The three copies
 share their data net with the host's read logic, so they were pulled 40 um
@@ -124,12 +130,21 @@ which sweeps 16 fewer gates. With that cone the routed SS slack came to
 +22.6 ps, so the repair on extracted wires now runs until setup has 30 ps
 of margin (15 nets rerouted), which gave +31.0 ps.
 
+Sign-off's slack check on run e's layout read the worst hold at FF as
++2.7 ps, on the scan link from ``llrcfg_shift[1]`` (an ungated leaf) into a
+table flop behind its clock gate, which the ECO's repair had padded to
+5 ps in the flow's view. Run g holds the flow's own 10 ps hold margin in the
+repair on extracted wires, which adds two hold buffers. On run f's layout
+sign-off read +10.4 ps (a release 1.0 path at an SRAM input) and +47.8 ps
+of setup.
+
 No pipeline stage was added: latency stays at 15 cycles.
 
 Result
 ------
 
-Run f is the layout of record for ECO 1.
+Run g is the layout of record for ECO 1. Its figures below equal run f's
+but for the two hold buffers and the nets they changed.
 
 .. code-block:: text
 
@@ -142,9 +157,9 @@ Run f is the layout of record for ECO 1.
     ECO1 placement estimates: setup 50.2 ps at SS
     ECO1 routed 1227 changed nets, 0 router violations
     ECO1 routed: setup 22.6 ps at SS, hold -1.3 ps at FF
-    ECO1 repair round: routed 15 changed nets, 0 router violations
-    ECO1 end: setup 31.0 ps at SS, hold 9.9 ps at FF, 0 router violations, 45 s
-    ECO1 cells: 734 added, 340 swept, 0 resized, 0 moved; nets: 1233 changed
+    ECO1 repair round: routed 18 changed nets, 0 router violations
+    ECO1 end: setup 31.0 ps at SS, hold 9.9 ps at FF, 0 router violations, 47 s
+    ECO1 cells: 736 added, 340 swept, 0 resized, 0 moved; nets: 1235 changed
 
 The new flops' scan links (``eco1_scan_links.txt``, names shortened):
 
@@ -214,7 +229,7 @@ pins equal). The whole sign-off of run f's layout is run 025.
 
 Note that the setup arcs of the AHB inputs in the ECO's Liberty model are up
 to 350 ps longer than release 1.0's (``haddr[4]`` to ``hclk``, 183 to 531 ps
-at SS): the slave's new decode is built of the synthesized netlist's RVT
-cells spread along the nets from the port buffers, where release 1.0's
-repair had left faster cells. They stay inside the 1.0 ns input budget with
-+338 ps of slack at SS.
+at SS on run e, 517 ps on run g): the slave's new decode is built of the
+synthesized netlist's RVT cells spread along the nets from the port
+buffers, where release 1.0's repair had left faster cells. They stay inside
+the 1.0 ns input budget with +345.6 ps of slack at SS on run g.
