@@ -7,9 +7,20 @@ CI_CORES ?= 4
 
 .PHONY: test test-bench test-bench-eco1 test-flow test-early
 
-# The release bench, the ECO's patched bench and the flow run side by side.
+# The release bench, the ECO's patched bench and the flow run side by side,
+# each a make of its own with its log in build/. A parallel make would run
+# the flow's stages side by side too.
+TEST_PARTS := test-bench test-bench-eco1 test-flow
+
 test:
-	$(MAKE) --no-print-directory -j 3 test-bench test-bench-eco1 test-flow
+	@mkdir -p build
+	@for part in $(TEST_PARTS); do \
+	  ( $(MAKE) --no-print-directory $$part > build/$$part.log 2>&1; echo $$? > build/$$part.status ) & \
+	done; wait
+	@for part in $(TEST_PARTS); do echo "== $$part"; tail -15 build/$$part.log; done
+	@failed=0; for part in $(TEST_PARTS); do \
+	  status=$$(cat build/$$part.status); echo "$$part: exit $$status"; test "$$status" = 0 || failed=1; \
+	done; test $$failed = 0
 
 # Bench, coverage and mutants on the RTL, and on the patched RTL of ECO 1
 test-bench:
