@@ -403,6 +403,37 @@ With M6 at 2.7 um the drop was 0.54% on VSS, and halving M7 as well read
 1.05%, over the line. The pitches above read 0.68% on the worst rail on the
 run 010 layout (run 017) and give back 180 of the 1,278 M6 tracks to signals.
 
+ECO 1: LLR scaling (release 1.1)
+--------------------------------
+
+Release 1.1 scales every LLR by a shift in the new register LLRCFG, so that
+the likelihood and neighbor tables can stay in fine metric units without
+most LLRs saturating at 7. The register and the scaled LLR are specified in
+the interface. The change is made as an ECO on release 1.0's routed
+database, which the release 1.0 scripts still build unchanged.
+
+LLRCFG sits in the core registers next to CTRL, and the AHB slave maps the
+word 0x008 and nothing more. Its two bits reach the three lane columns,
+about 400 um apart at the ends of the strip, so each lane keeps a two-bit
+copy beside its LLR stage, loaded on every edge of the ungated clock. The
+wire from LLRCFG to the copies is then an ordinary flop-to-flop path of one
+cycle, which the ECO buffers in segments of 40 to 100 um. No exception is
+needed, since software changes LLRCFG only while the engine is idle and
+enabling it takes a later access. The shift joins the LLR stage, which
+forms both differences of the two group minimums side by side, picks the
+magnitude by their comparison, shifts it and saturates it at 7 before
+putting the sign back. No stage is added and the latency stays 15 cycles.
+
+The ECO copies the changed registers' fan-in cones from the synthesized
+patched RTL into the database, sweeps the old cones, places the new cells in
+free sites with every old cell locked, hangs the eight new scan flops on the
+nearest leaves of the ungated clock and stitches them into the nearest core
+chains, and routes only the nets it changed (run 024). Release 1.0 has no
+spare cells, so it is an all-layer ECO. The ECO has its own sign-off
+configuration, which freezes release 1.0's ports, pins, outline, placement,
+clock tree and logic, with the swept gates, new flops, changed registers and
+the flops that follow a new one in its chain listed as exceptions.
+
 Changes from the first plan
 ---------------------------
 
