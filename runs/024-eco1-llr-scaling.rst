@@ -202,7 +202,12 @@ checked. Its bad input holds a multicycle path from the group, and the
 script refuses it (``make eco1-stall-slack-bad``).
 
 Hold buffers by kind: 177 scan link, 754 SRAM input, 481 functional (1,412,
-against 1,405 in release 1.0).
+against 1,405 in release 1.0). The layout holds 43,938 cells and 3,521 taps
+(release 1.0: 43,542), and the final report's design area is 18,148 um2
+(18,108). The incremental global route reports an overflow of 57 on its
+1,190 nets before its own rerouting passes and no figure after them, so the
+run table has no overflow for the ECO runs; the detailed router ended with
+no violation.
 
 First sign-off reading
 ----------------------

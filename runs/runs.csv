@@ -20,3 +20,10 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 021-grid-fallout,route staging slew,55.7,0,10.0,28,,18108,
 022-signoff,signoff,52.9,0,10.4,28,0,18108,43542
 023-release,signoff release,52.9,0,10.4,28,0,18108,43542
+024-eco1-llr-scaling,eco1 run a,37.3,0,8.1,,0,,
+024-eco1-llr-scaling,eco1 run b,24.7,0,9.9,,0,,
+024-eco1-llr-scaling,eco1 run c,3.0,0,9.9,,0,,
+024-eco1-llr-scaling,eco1 run d,4.2,0,9.9,,0,,
+024-eco1-llr-scaling,eco1 run e,32.4,0,9.9,,0,,
+024-eco1-llr-scaling,eco1 run f,31.0,0,9.9,,0,,
+024-eco1-llr-scaling,eco1 run g,31.0,0,9.9,,0,18148,43938

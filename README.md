@@ -54,7 +54,8 @@ across a hierarchy does not apply; sign-off's timing is already flat.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap, stitching and re-stitching, clock tree, routing, ECO |
 | `scripts/` | own checks and utilities: stall and broadcast slack, skew, hold buffers by kind, timing, floorplan check, scan chain trace, outline, views and their Liberty and LEF checks, picture |
-| `signoff/` | sign-off configuration, with the own checks' faults, and the specification's locked limits |
+| `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the changed-register list, the cone copy, the ECO script and its checks, the frozen exceptions and the mutants of the new logic |
+| `signoff/` | sign-off configurations of release 1.0 and ECO 1, with the own checks' faults, and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review, the integration notes for the top |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, equivalence and simulation programs; see `tools/README.rst` |
@@ -67,7 +68,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (run by `.ci/run`): sign-off's bench, coverage and mutants on the RTL; the flow through placement, equivalence of the placed netlist, the floorplan, stall-slack and stall-run checks with their bad inputs and sign-off's early check; then the flow to GDS and views, skew, the view checks, the scan shift and four-state checks, each with its bad input, and the ECO stage's and hold count's bad cases |
+| `make test` | the test command (run by `.ci/run`), three parts side by side with their logs in `build/`: sign-off's bench, coverage and mutants on the release RTL; the same on ECO 1's patched RTL and bench, with the own mutants of the new logic and their bad input; and the flow through placement, equivalence of the placed netlist, the floorplan and stall-slack checks with their bad inputs and sign-off's early check. Routed-layout checks run in `make signoff` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, under `build/flow` |
 | `make views`, `make views-check`, `make lef-check` | hand-off views and their checks (see below) |
 | `make stall-slack`, `make stall-slack-final`, `make skew`, `make timing` | slack of the stall and broadcast nets (placed, routed), skew in the core domain, timing by mode and corner |
@@ -76,7 +77,10 @@ which is the project's sign-off.
 | `make xcheck`, `make scan-shift`, `make stall-run` | four-state reset check, a pattern through every scan chain of the final netlist, and the stall run in the simulator (`STALL_SEED=N`) |
 | `make equivalence`, `make equivalence-final` | placed and routed netlists against the RTL |
 | `make eco1-sources`, `make eco1-mutants` | ECO 1 (LLR scaling): the patched RTL and testbench under `build/eco1/src`, and the mutants of the new logic in `eco/mutants`, each of which must make a bench test fail (`make eco1-mutants-bad` shows the check failing on an equivalent change) |
-| `make signoff` | every stage to GDS and views, the own checks of what sign-off does not measure, then the whole sign-off (`signoff run signoff/cancan_sde.toml`); `SIGNOFF_ARGS=--record` or `--release` is passed on |
+| `make eco1-sources`, `make eco1-synth`, `make eco1`, `make eco1-final` | ECO 1: the patched copy of the RTL and bench, its synthesis, the ECO on release 1.0's final database, and its final netlist, parasitics and GDS (under `build/eco1` and the flow's `eco1` variant) |
+| `make eco1-views`, `make eco1-views-check`, `make eco1-lef-check`, `make eco1-lef-pins` | the views of release 1.1 and their checks, the LEF's pins against release 1.0's |
+| `make eco1-stall-slack`, `make eco1-shift-nets`, `make eco1-scan-shift`, `make eco1-xcheck`, `make eco1-equivalence`, `make eco1-mutants` | the own checks on the ECO layout, netlist and patched RTL |
+| `make signoff` | every stage to GDS and views for release 1.0, then ECO 1 on its database, the own checks of what sign-off does not measure with their bad inputs, then the whole sign-off of both configurations side by side (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`); `SIGNOFF_ARGS` and `SIGNOFF_ECO1_ARGS` (`--record`, `--release`) are passed on |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
 inputs changes. With `LAYOUT_AS_BUILT=1` no stage has a rule, so a check
