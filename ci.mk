@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/cancan_sde.toml
 SIGNOFF_ECO1_CONFIG := signoff/cancan_sde_eco1.toml
 SIGNOFF_CORES ?= 7
-CI_CORES ?= 4
+CI_CORES ?= 7
 
 .PHONY: test test-bench test-bench-eco1 test-flow test-early
 
