@@ -209,6 +209,49 @@ against 1,405 in release 1.0). The layout holds 43,938 cells and 3,521 taps
 run table has no overflow for the ECO runs; the detailed router ended with
 no violation.
 
+Frozen figures
+--------------
+
+Sign-off's frozen check counts against release 1.0's final layout. Nets
+rerouted counts every net whose wires differ, so it holds the nets that the
+ECO changed and the neighbours that the router moved aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - run e
+     - run f
+   * - cells added
+     - at most 900
+     - 733
+     - 734
+   * - cells removed
+     - at most 800
+     - 356
+     - 340
+   * - cells resized
+     - 0
+     - 0
+     - 0
+   * - cells moved
+     - 0
+     - 0
+     - 0
+   * - nets changed (ECO log)
+     -
+     - 1,232
+     - 1,233
+   * - nets rerouted
+     - at most 2,000
+     - 1,908
+     - 1,888
+
+About 655 nets that the ECO did not touch were rerouted by the detailed
+router around the new wires, a third of the total, which leaves the target
+on rerouted nets with little room. Run g's figures are in run 025.
+
 First sign-off reading
 ----------------------
 
