@@ -59,7 +59,7 @@ signoff-checks: final views
 signoff-checks-eco1: eco1-final eco1-views
 	$(MAKE) --no-print-directory eco1-stall-slack eco1-stall-slack-bad eco1-shift-nets eco1-views-check \
 	  eco1-lef-check eco1-lef-pins eco1-lef-pins-bad eco1-scan-shift eco1-xcheck eco1-equivalence \
-	  eco1-mutants eco1-mutants-bad
+	  eco1-mutants eco1-mutants-bad eco1-skew
 	$(MAKE) --no-print-directory hold-buffers ODB_FILE=$(ECO1_RESULTS)/6_final.odb
 
 # The two runs go side by side, in about 10 GB each.

@@ -208,8 +208,18 @@ eco1-equivalence: $(ECO1_RESULTS)/6_final.odb $(ECO1_SYNTH_NETLIST)
 	$(call equivalence_run,$<)
 
 # Picture of the ECO layout with its new cells picked out
-ECO1_NEW_CELLS := eco1_cell_* *shift_copy* *llrcfg_shift*
+ECO1_NEW_CELLS := eco1_* *shift_copy* *llrcfg_shift*
 
 runs/cancan_sde_eco1.png: $(ECO1_RESULTS)/6_final.def scripts/picture.tcl
 	DEF_FILE=$< LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(LEFS)" IMAGE_FILE=$@ HIGHLIGHT='$(ECO1_NEW_CELLS)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+# Skew in the core domain on the ECO layout, each corner in a session of its own
+.PHONY: eco1-skew
+eco1-skew: $(foreach corner,$(CORNER_NAMES),$(ECO1_REPORTS)/skew_$(corner).txt)
+	@cat $^
+
+$(ECO1_REPORTS)/skew_%.txt: $(ECO1_RESULTS)/6_final.odb scripts/skew.tcl
+	ODB_FILE=$< SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(ECO1_RESULTS)/6_final.spef CORNER=$* \
+	  CORNER_LIBS="$(call corner_libs,$*)" REPORT=$@ \
+	  $(call pnr_script,scripts/skew.tcl) > $(ECO1_REPORTS)/skew_$*.log 2>&1 || { cat $@; exit 1; }

@@ -342,9 +342,12 @@ foreach inst $new_cells {
 say [format "placed the new cells, largest move in legalization %.1f um" [expr {$worst_move / 1000.0}]]
 
 # Clock and scan of the new flops
-# A new flop hangs on the nearest leaf of its own clock, as one more sink of
-# that leaf's buffer, and joins the core scan chain behind the nearest flop
-# of the same clock, gated or not, since every clock gate is open in shift.
+# A new flop hangs on the leaf of the nearest flop of its own clock, as one
+# more sink of that leaf's buffer. A leaf that drives only clock gates sits
+# a level higher in the tree and clocks about 50 ps early, which broke the
+# 80 ps skew target. The new flop joins the core scan chain behind the
+# nearest flop of the same clock, gated or not, since every clock gate is
+# open in shift.
 proc clock_root {net} {
     # The ungated clock of the core or the output of a clock gate
     global block
@@ -423,20 +426,20 @@ foreach inst [$block getInsts] {
     lappend chain_flops $inst
 }
 
-set leaves [dict create]
+set leaf_flops {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
-    set driver NULL
-    set sinks 0
+    set flops {}
     foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            set driver [$pin getInst]
-        } elseif {[regexp {^(SDF|DFF|ICG)} [[[$pin getInst] getMaster] getName]]} {
-            incr sinks
+        if {[$pin isInputSignal] && [regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {
+            lappend flops [$pin getInst]
         }
     }
-    if {$driver eq "NULL" || !$sinks} continue
-    dict set leaves [$net getName] [list $net [center $driver] [clock_root $net]]
+    if {![llength $flops]} continue
+    set root [clock_root $net]
+    foreach flop $flops {
+        lappend leaf_flops [list $net [center $flop] $root]
+    }
 }
 
 proc chain_root {root} {
@@ -455,7 +458,7 @@ foreach flop $new_flops {
 
     set leaf NULL
     set leaf_distance 1e12
-    dict for {leaf_name entry} $leaves {
+    foreach entry $leaf_flops {
         lassign $entry net place leaf_root
         if {$leaf_root ne $root} continue
         set gap [distance $here $place]
@@ -494,7 +497,7 @@ foreach flop $new_flops {
     $load connect [[$flop findITerm QN] getNet]
     [$flop findITerm SI] connect [[$best findITerm QN] getNet]
     lappend chain_flops $flop
-    puts $link_file [format "%s: clock leaf %s (driver %.1f um away), scan after %s (%.1f um), before %s" $name [$leaf getName] \
+    puts $link_file [format "%s: clock leaf %s (its nearest flop %.1f um away), scan after %s (%.1f um), before %s" $name [$leaf getName] \
         [expr {$leaf_distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}] $successor]
 }
 close $link_file
@@ -614,6 +617,24 @@ if {$setup < 30 || $hold < $hold_margin} {
     global_route -start_incremental
     hold_old 1
     repair_timing -setup_margin 30 -hold_margin $hold_margin -repair_tns 100
+
+    # The repair leaves a hold end short where its buffer would slow the
+    # driver's other, setup-critical loads, as at a scan link that shares
+    # its net with an LLR cone. A delay cell in front of that load alone
+    # mends it. Only ends on nets that the ECO changed are taken.
+    set changed_now [dict create]
+    foreach net [changed_nets] { dict set changed_now [$net getName] 1 }
+    set patch 0
+    foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+            -group_path_count 100 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        set net [get_nets -of_objects $pin]
+        if {![dict exists $changed_now [get_full_name $net]]} continue
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin \
+            -buffer_name eco1_hold_$patch -net_name eco1_hold_$patch
+        incr patch
+    }
+    say "hold patches on changed nets: $patch"
     legalize_new
     hold_old 0
     lassign [route_changed pins_routed] routed violations
