@@ -85,6 +85,12 @@ hold +10.0 ps at FF in the flow's view) and takes about half a minute.
      - +22.6
      - +31.0, +9.9
      - 736, 340
+   * - h
+     - leaf of the nearest flop, hold patch on a changed net
+     - +49.9
+     - +26.6
+     - +28.9, +9.9
+     - 731, 340
 
 Run a placed each shift copy at the mean of all its pins. The three copies
 share their data net with the host's read logic, so they were pulled 40 um
@@ -138,13 +144,26 @@ repair on extracted wires, which adds two hold buffers. On run f's layout
 sign-off read +10.4 ps (a release 1.0 path at an SRAM input) and +47.8 ps
 of setup.
 
+The skew check on the ECO layout (``make eco1-skew``, new with run h) then
+read 133.4 ps of late skew at SS, against the 80 ps target. From run c the
+new flops had hung on the nearest leaf of the ungated clock, and near the
+LLR stages those leaves drive only clock gates: they sit a level higher in
+the tree and clock about 50 ps early (early arrival 234.9 ps, against
+286.0 ps for every old register). Run h hangs each new flop on the leaf of
+its nearest flop of the same clock, 6 to 35 um away, so it takes the clock
+with the registers. Skew came back to 75.8 ps late and 59.7 ps early at SS
+(release 1.0: 75.5 and 59.4). The later clock at lane 0's copy left its scan
+link from ``lower_one_q[0]`` at +4.7 ps of hold, which the repair did not
+mend, since a buffer on that net would also slow the LLR cone that it
+feeds. The round now puts a delay cell in front of such a load alone, on
+nets that the ECO changed only.
+
 No pipeline stage was added: latency stays at 15 cycles.
 
 Result
 ------
 
-Run g is the layout of record for ECO 1. Its figures below equal run f's
-but for the two hold buffers and the nets they changed.
+Run h is the layout of record for ECO 1, which run 025 signs off.
 
 .. code-block:: text
 
@@ -154,60 +173,63 @@ but for the two hold buffers and the nets they changed.
     ECO1 swept 340 cells of the old cones
     ECO1 placed the new cells, largest move in legalization 7.5 um
     ECO1 stitched 8 new flops into the scan chains
-    ECO1 placement estimates: setup 50.2 ps at SS
-    ECO1 routed 1227 changed nets, 0 router violations
-    ECO1 routed: setup 22.6 ps at SS, hold -1.3 ps at FF
-    ECO1 repair round: routed 18 changed nets, 0 router violations
-    ECO1 end: setup 31.0 ps at SS, hold 9.9 ps at FF, 0 router violations, 47 s
-    ECO1 cells: 736 added, 340 swept, 0 resized, 0 moved; nets: 1235 changed
+    ECO1 placement estimates: setup 49.9 ps at SS
+    ECO1 routed 1224 changed nets, 0 router violations
+    ECO1 routed: setup 26.6 ps at SS, hold 4.7 ps at FF
+    ECO1 hold patches on changed nets: 1
+    ECO1 repair round: routed 13 changed nets, 0 router violations
+    ECO1 end: setup 28.9 ps at SS, hold 9.9 ps at FF, 0 router violations, 28 s
+    ECO1 cells: 731 added, 340 swept, 0 resized, 0 moved; nets: 1229 changed
 
-The new flops' scan links (``eco1_scan_links.txt``, names shortened):
+The new flops' clock leaves and scan links (``eco1_scan_links.txt``, names
+shortened):
 
 .. code-block:: text
 
-    lane 0 shift_copy[0]: leaf clknet_leaf_2_clk_tap_net_0 (driver 1.2 um away), after lower_one_q[0] (1.2 um), before lower_zero_q[2]
-    lane 0 shift_copy[1]: leaf clknet_leaf_3_clk_tap_net_0 (driver 1.7 um away), after shift_copy[0] (1.1 um)
-    lane 1 shift_copy[0]: leaf clknet_leaf_8_clk_tap_net_2 (driver 8.6 um away), after lower_one_q[0] (0.9 um), before lower_one_q[2]
-    lane 1 shift_copy[1]: leaf clknet_leaf_8_clk_tap_net_2 (driver 5.9 um away), after llr[7] (0.3 um), before llr[5]
-    lane 2 shift_copy[0]: leaf clknet_leaf_2_clk_tap_net_3 (driver 21.6 um away), after lower_one_q[3] (0.6 um), before middle_zero_q[1]
-    lane 2 shift_copy[1]: leaf clknet_leaf_2_clk_tap_net_3 (driver 20.3 um away), after lower_one_q[2] (1.2 um), before lower_one_q[4]
-    llrcfg_shift[0]:      leaf clknet_leaf_7_clk_tap_net_1 (driver 4.7 um away), after g_prior[5].word[1] (5.2 um), before g_prior[29].word[1]
-    llrcfg_shift[1]:      leaf clknet_leaf_7_clk_tap_net_1 (driver 3.1 um away), after llrcfg_shift[0] (1.6 um)
+    lane 0 shift_copy[0]: leaf clknet_leaf_18_clk_tap_net_1 (nearest flop 34.7 um), after lower_one_q[0] (1.2 um), before lower_zero_q[2]
+    lane 0 shift_copy[1]: leaf clknet_leaf_18_clk_tap_net_1 (nearest flop 34.7 um), after shift_copy[0] (1.1 um)
+    lane 1 shift_copy[0]: leaf clknet_leaf_21_clk_tap_net_2 (nearest flop 14.8 um), after lower_one_q[0] (0.9 um), before lower_one_q[2]
+    lane 1 shift_copy[1]: leaf clknet_leaf_21_clk_tap_net_2 (nearest flop 9.6 um), after llr[7] (0.3 um), before llr[5]
+    lane 2 shift_copy[0]: leaf clknet_leaf_5_clk_tap_net_3 (nearest flop 29.7 um), after lower_one_q[3] (0.6 um), before middle_zero_q[1]
+    lane 2 shift_copy[1]: leaf clknet_leaf_5_clk_tap_net_3 (nearest flop 31.1 um), after lower_one_q[2] (1.2 um), before lower_one_q[4]
+    llrcfg_shift[0]:      leaf clknet_leaf_25_clk_tap_net_1 (nearest flop 8.0 um), after g_prior[5].word[1] (5.2 um), before g_prior[29].word[1]
+    llrcfg_shift[1]:      leaf clknet_leaf_25_clk_tap_net_1 (nearest flop 6.4 um), after llrcfg_shift[0] (1.6 um)
 
-The copies of lane 2 hang on a leaf whose buffer is 21 um away, the nearest
-ungated leaf there, so each has a 20 um clock stub.
+Around the LLR stages of lanes 0 and 2 the nearest ungated register is 30
+to 35 um away, so those copies have clock stubs of that length.
 
 The shift broadcast (``make eco1-shift-nets``) runs from each LLRCFG bit
 through an inverter and repeaters that the repair put in along the strip,
-in segments of 40 to 102 um:
+in segments of 39 to 101 um:
 
 .. code-block:: text
 
     corner SS
     net            driver                   fanout  wire_um  cap_fF  slew_ps  slack_ps
-    eco1_net_390   llrcfg_shift[0]               3     39.5    8.23    136.2     480.1
-    eco1_net_391   eco1_cell_269                 3     44.4    7.54    130.9     480.1
-    net5335        load_slew6288                 2    101.5   14.44    123.4     480.1
-    net5336        load_slew6289                 1     99.4   12.02    104.8     493.0
+    eco1_net_390   llrcfg_shift[0]               3     39.3    7.98    132.3     462.6
+    eco1_net_391   eco1_cell_269                 3     44.4    7.41    128.3     462.6
+    net5336        load_slew6289                 2    100.5   14.98    128.1     462.6
+    net5337        load_slew6290                 1     98.3   14.38    125.1     494.7
     corner FF
-    eco1_net_390   llrcfg_shift[0]               3     39.5    8.54     60.7     711.9
-    net5335        load_slew6288                 2    101.5   14.63     62.6     711.9
+    eco1_net_390   llrcfg_shift[0]               3     39.3    8.29     58.9     702.8
+    net5336        load_slew6289                 2    100.5   15.17     65.2     702.8
 
-Slack here is the worst setup path through the net. The worst slew, 136 ps
-at SS, is far inside the 320 ps limit. The stall and broadcast slack table
-(``make eco1-stall-slack``) takes LLRCFG and its copies as the source group
-``llr_shift``: worst setup +351.8 ps at SS (``g_lane[0]...shift_copy[1]``),
-worst hold +25.0 ps at FF, no exception on them, and every cone endpoint
-checked. Its bad input holds a multicycle path from the group, and the
-script refuses it (``make eco1-stall-slack-bad``).
+Slack here is the worst setup path through the net. The worst slew, 132 ps
+at SS, is far inside the cells' 320 ps limit. The stall and broadcast slack
+table (``make eco1-stall-slack``) takes LLRCFG and its copies as the source
+group ``llr_shift``: worst setup +222.1 ps at SS (``g_lane[0]...shift_copy[1]``
+into the LLR stage), worst hold +31.1 ps at FF (``llrcfg_shift[1]``), no
+exception on them, and every cone endpoint checked. Its bad input holds a
+multicycle path from the group, and the script refuses it
+(``make eco1-stall-slack-bad``).
 
-Hold buffers by kind: 177 scan link, 754 SRAM input, 481 functional (1,412,
-against 1,405 in release 1.0). The layout holds 43,938 cells and 3,521 taps
-(release 1.0: 43,542), and the final report's design area is 18,148 um2
-(18,108). The incremental global route reports an overflow of 57 on its
-1,190 nets before its own rerouting passes and no figure after them, so the
-run table has no overflow for the ECO runs; the detailed router ended with
-no violation.
+Hold buffers by kind: 174 scan link, 754 SRAM input, 481 functional (1,409,
+against 1,405 in release 1.0). The layout holds 43,933 cells and 3,521 taps
+(release 1.0: 43,542), 188 of them SLVT (0.4%), and the final report's
+design area is 18,147 um2 (18,108). The incremental global route reports an
+overflow of 57 on its 1,190 nets before its own rerouting passes and no
+figure after them, so the run table has no overflow for the ECO runs; the
+detailed router ended with no violation.
 
 Frozen figures
 --------------
@@ -250,7 +272,7 @@ ECO changed and the neighbours that the router moved aside.
 
 About 655 nets that the ECO did not touch were rerouted by the detailed
 router around the new wires, a third of the total, which leaves the target
-on rerouted nets with little room. Run g's figures are in run 025.
+on rerouted nets with little room. Run h's figures are in run 025.
 
 First sign-off reading
 ----------------------

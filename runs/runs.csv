@@ -26,4 +26,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024-eco1-llr-scaling,eco1 run d,4.2,0,9.9,,0,,
 024-eco1-llr-scaling,eco1 run e,32.4,0,9.9,,0,,
 024-eco1-llr-scaling,eco1 run f,31.0,0,9.9,,0,,
-024-eco1-llr-scaling,eco1 run g,31.0,0,9.9,,0,18148,43938
+024-eco1-llr-scaling,eco1 run g,31.0,0,9.9,,0,,
+024-eco1-llr-scaling,eco1 run h,28.9,0,9.9,,0,18147,43933
