@@ -526,11 +526,13 @@ are release 1.0's. The ECO's sign-off holds them frozen against release
 layer and shape (``make eco1-lef-pins``). The top takes the 1.1 views from
 ``make eco1-views`` (``build/eco1/views``), which are written from the ECO
 database as the 1.0 views are from theirs, and it must time against the 1.1
-models: the setup arcs of the AHB inputs to ``hclk`` are up to 340 ps longer
-than release 1.0's (``haddr[4]``, 183 to 517 ps at SS in the first row of
-the table), since the slave's new decode sits in the ECO's cells. They stay
-inside the 1.0 ns input budget, with +345.6 ps of slack at SS on the ECO
-layout (run 024, run f with the 10 ps hold margin, which run 025 signs off).
+models. The setup arcs of the AHB inputs to ``hclk`` are up to 380 ps longer
+than release 1.0's (``haddr[4]``, 183 to 564 ps at SS in the first row of
+the table), and ``hclk``'s minimum period in the model rises from 713 to
+981 ps, since the slave's new decode sits in the ECO's cells. The inputs
+stay inside the 1.0 ns budget, with +308.4 ps of slack at SS on the ECO
+layout (release 1.0: +686.2 ps, run 024). The ``clk`` arcs move by at most
+42 ps (``out_tuser`` clock to output), inside their budgets.
 
 Latency stays at 15 cycles and throughput at 3.1865 Gcell/s on the workload
 (run 025).

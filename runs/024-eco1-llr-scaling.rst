@@ -298,8 +298,13 @@ SS and FF), the LEF check and the comparison with release 1.0's pins (231
 pins equal). The whole sign-off of run f's layout is run 025.
 
 Note that the setup arcs of the AHB inputs in the ECO's Liberty model are up
-to 350 ps longer than release 1.0's (``haddr[4]`` to ``hclk``, 183 to 531 ps
-at SS on run e, 517 ps on run g): the slave's new decode is built of the
-synthesized netlist's RVT cells spread along the nets from the port
-buffers, where release 1.0's repair had left faster cells. They stay inside
-the 1.0 ns input budget with +345.6 ps of slack at SS on run g.
+to 380 ps longer than release 1.0's (``haddr[4]`` to ``hclk``, 183 to 564 ps
+at SS on run h), and the worst slack from the AHB inputs at SS falls from
++686.2 to +308.4 ps, inside the 1.0 ns input budget. The slave's new decode
+is built of the synthesized netlist's RVT cells, spread by the placement
+along the nets from the port buffers to the state register, where release
+1.0's flow had left SLVT cells close to the register. A trial that pulled
+each new cell toward its loads (four times the weight of its inputs) gained
+58 ps there and was not kept, since it would have needed another sign-off
+run; a repair session with the release's AHB slack as its target would be
+the next step.
