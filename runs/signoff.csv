@@ -15,3 +15,19 @@ cancan_sde,setup_slack_ns,0.052858
 cancan_sde,synth_cells,39907
 cancan_sde,timed_endpoints,38874
 cancan_sde,wire_length_um,355236
+cancan_sde_eco1,bench_latency_cycles,15
+cancan_sde_eco1,bench_ready_low_pct,58.6
+cancan_sde_eco1,bench_throughput_gcells,3.1865
+cancan_sde_eco1,cell_area_um2,6601.24
+cancan_sde_eco1,core_area_um2,31720.6
+cancan_sde_eco1,die_area_um2,32757.5
+cancan_sde_eco1,excepted_endpoints,2888
+cancan_sde_eco1,exceptions,11
+cancan_sde_eco1,hold_slack_ns,0.010442
+cancan_sde_eco1,max_delays_ns,7.941
+cancan_sde_eco1,period_ns,0.941
+cancan_sde_eco1,power_mw,42.3483
+cancan_sde_eco1,setup_slack_ns,0.046328
+cancan_sde_eco1,synth_cells,39762
+cancan_sde_eco1,timed_endpoints,38906
+cancan_sde_eco1,wire_length_um,361772
