@@ -12,34 +12,41 @@ clock.
 
 The picture is the routed layout of run 022: the nine SRAMs sit along the
 north edge, three line buffers in the hub and two likelihood SRAMs in each
-lane column, with the clock trunk along the strip below them.
+lane column, with the clock trunk along the strip below them. ECO 1's new
+cells (release 1.1) are drawn alone with the macros in
+`runs/cancan_sde_eco1.png` (run 024): the host's read and decode logic in
+the middle, the LLR logic below each lane column and the shift broadcast
+along the south edge.
 
 ## Targets and results
 
-Status: **signed off, release 1.0.** `make signoff` from a clean checkout of
-commit 45cf96e rebuilt the block to GDS and views, every own check
-passed, and the whole sign-off run (`signoff run signoff/cancan_sde.toml`,
-both modes, every corner, the project's faults planted) gave SIGNOFF PASS;
-its figures are recorded in `runs/signoff.csv` (run 022). The release run
-(`--release`, run 023) passed with nothing open. Figures that depend on the
-SRAMs rest on their typical-only views and are estimates.
+Status: **signed off, release 1.1 (ECO 1, LLR scaling) on release 1.0.**
+`make signoff` from a clean checkout of commit e51acd1 (run 025) rebuilt
+release 1.0 to GDS and views, made ECO 1 on its final database, passed
+every own check of both, and gave SIGNOFF PASS for both configurations:
+`signoff/cancan_sde.toml` (release 1.0, its record check passing unchanged)
+and `signoff/cancan_sde_eco1.toml` (ECO 1, its figures recorded in
+`runs/signoff.csv`). The release run of ECO 1 is run 026. Release 1.0 was
+signed off in runs 022 and 023. Figures that depend on the SRAMs rest on
+their typical-only views and are estimates.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.0 | release 1.1 (ECO 1) |
 |---|---|---|---|
-| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps | sign-off, run 022, 45cf96e |
-| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes | sign-off, run 022, 45cf96e |
-| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 | bench `+test=workload`, run 022, 45cf96e |
-| latency, above beat to LLRs | at most 18 cycles | 15 | bench `+test=workload`, run 022, 45cf96e |
-| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists | bench `+test=stall30`, runs 019 and 022, 45cf96e |
-| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF | `make stall-slack-final`, run 018, 45cf96e |
-| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF | `make skew`, run 022 layout, 45cf96e |
-| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW | sign-off, run 022, 45cf96e |
-| SLVT share | at most 32% of cells | 0.4% (165 of 43,542) | final netlist, run 022, 45cf96e |
-| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 | sign-off routing, floorplan check, run 022 |
-| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core | runs 001, 008; sign-off goals, run 022 |
-| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) | runs 004, 022, 45cf96e |
-| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass | sign-off, run 022, 45cf96e |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% | sign-off, run 022, 45cf96e |
+| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps (sign-off, run 022, 45cf96e) | setup +46.3 ps at SS, hold +10.4 ps at FF, func; shift +2,202.5 / +10.4 ps (sign-off, run 025, e51acd1) |
+| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes (run 022) | the same (run 025); AHB input slack +308.4 ps at SS, against +686.2 (run 024) |
+| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 (bench `+test=workload`, run 022) | 3.1865 (run 025) |
+| latency, above beat to LLRs | at most 18 cycles | 15 (run 022) | 15, no stage added (runs 024, 025) |
+| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists (runs 019, 022) | 58.6% (bench `+test=stall30`, run 025) |
+| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF (`make stall-slack-final`, run 018) | LLRCFG and its copies: +222.1 ps at SS, hold +31.1 ps at FF, a multicycle path refused (`make eco1-stall-slack`, run 024) |
+| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF (`make skew`, run 022) | 75.8 ps late, 59.7 ps early at SS; 40.6 ps at FF (`make eco1-skew`, run 025) |
+| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW (run 022) | 0.626% (4.38 mV) at 42.35 mW (run 025) |
+| SLVT share | at most 32% of cells | 0.4% (165 of 43,542, run 022) | 0.4% (188 of 43,933, run 024) |
+| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 (run 022) | the same; LEF pins equal release 1.0's (run 025) |
+| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core (runs 001, 008, 022) | unchanged, frozen by the ECO's sign-off (run 025) |
+| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) (runs 004, 022) | 43,933 cells and 3,521 taps (run 025) |
+| ECO 1 changes | targets set from the patch before the first ECO run | | 731 cells added (at most 900), 340 removed (at most 800), none resized or moved, 1,871 nets rerouted (at most 2,000) for 1,229 changed (run 025) |
+| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass (run 022) | the same (run 025) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% (run 022) | 96.1%, 95.8%; 100% and 100%; the own mutants of the new logic 10 of 10 (run 025) |
 
 The design is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply; sign-off's timing is already flat.
@@ -130,8 +137,9 @@ was rebuilt, the views written, the own checks passed, and the whole
 sign-off passed the release bars with nothing open and every figure equal
 to the record of run 022. 6db0f42 differs from 45cf96e, the commit of run
 022, only in run records and documents, so both build the same layout. The
-hand-off views are built with `make views` as above; later commits change
-only documents.
+hand-off views are built with `make views` as above. Later commits add
+ECO 1 and change no input of release 1.0's database: run 025 rebuilt it
+from a clean checkout and its record check passed.
 
 What stays open at the release:
 
@@ -139,6 +147,77 @@ What stays open at the release:
   SRAM power and the Liberty arcs that end at them included, is an
   estimate.
 - The items under "Open, and known weaknesses" below.
+
+## Release 1.1
+
+Release 1.1 is ECO 1, LLR scaling: the register LLRCFG at 0x008 sets a
+shift of each LLR's magnitude before it saturates at 7, so that the tables
+can stay in fine units (the interface, sections Registers and Decoding). It
+was made as a functional ECO on release 1.0's final database. Release 1.0's
+RTL, testbench, constraints and flow are unchanged, and `make` still builds
+and signs off its database (run 025). The RTL and testbench changes are the
+patches `eco/llr_scaling_rtl.patch` and `eco/llr_scaling_tb.patch`, which
+make applies to a copy under `build/eco1/src`.
+
+The ECO is `eco/eco1.tcl` on release 1.0's `6_final.odb` (run 024): the
+patched RTL is synthesized with the release's script, the fan-in cones of
+the 41 changed registers (`eco/llr_scaling_registers.txt`) and of the 8 new
+ones are copied in, the dead gates of the old cones are swept, the new cells
+are placed in free sites with every old cell locked, the shift broadcast is
+buffered on placement estimates, the new flops hang on the leaves of their
+nearest flops and join the nearest core scan chains, and only the changed
+nets are routed, then extracted and repaired once more. Release 1.0 has no
+spare cells, so this is an all-layer ECO. Its sign-off configuration,
+`signoff/cancan_sde_eco1.toml`, includes the same limits, modes, macros and
+crossings as the top level, plants the top level's faults where they apply,
+and freezes release 1.0's ports, pins, pin order, outline, placement, clock
+tree and logic, with the swept gates, new flops, changed registers and the
+flops that follow a new one in its chain listed as exceptions
+(`eco/llr_scaling_frozen.toml`, generated by `make eco1-frozen-except`).
+
+Release 1.1 is built from commit 8728215 and was signed off by the release
+run 026 (`signoff run signoff/cancan_sde_eco1.toml --release`). Its views
+come from `make eco1-views` into `build/eco1/views`, with the same names as
+release 1.0's, and pass `make eco1-views-check`, `make eco1-lef-check` and
+`make eco1-lef-pins`.
+
+What changes for the top: the register, which firmware writes while the
+engine is idle and again after every `rst_n` (it resets to 0, where the
+block decodes exactly as release 1.0), and the timing model, whose AHB
+input setup arcs are up to 380 ps longer than release 1.0's while staying
+inside the same budgets. Pins, outline, supply pins, grid and port budgets
+are unchanged (integration notes, section Release 1.1).
+
+Closed in release 1.1: the register and scaled LLR with their
+specification, review rows E1 to E5 and tests; the ECO script on the
+routed database with its frozen sign-off; equivalence of the ECO netlist
+with the patched RTL and its synthesis; scan shift and four-state checks
+on the ECO netlist; the stall and broadcast slack of LLRCFG; the 1.1 views
+and their checks.
+
+Open in release 1.1, beside release 1.0's items below:
+
+- The setup arcs of the AHB inputs grew by up to 380 ps, and their worst
+  slack at SS fell from +686.2 to +308.4 ps, because the slave's new decode
+  is made of the synthesized RVT cells spread along the nets from the port
+  buffers (run 024). It meets the specification's budget; a repair with the
+  release's slack as its target would win most of it back.
+- The copies of LLRCFG in lanes 0 and 2 hang on leaves whose nearest flop is
+  30 to 35 um away, so each has a clock stub of that length. Skew and the
+  clock checks pass.
+- 642 of the 1,871 rerouted nets were not changed by the ECO: the router
+  moved them aside. That leaves little room under the target of 2,000.
+- A write to LLRCFG as the first access after a core reset always ended
+  ERROR in the bench, which the interface allows while the slave still sees
+  the core in reset, so the OKAY outcome of that case is not exercised.
+- Sign-off's own mutants drew none on the new logic in the runs looked at;
+  the new logic is judged by the ten own mutants (`make eco1-mutants`).
+- In two early ECO runs one locked old register came out moved (run 024,
+  runs b and c); none has since, and the cause was not traced. The goal of
+  no moved cell guards it.
+- The run table has no overflow for the ECO runs, since the incremental
+  global route reports none after its own rerouting passes, and no area or
+  overflow for the first build of run 021, whose logs were not kept.
 
 ## RTL freeze
 
