@@ -210,8 +210,9 @@ Open in release 1.1, beside release 1.0's items below:
 - A write to LLRCFG as the first access after a core reset always ended
   ERROR in the bench, which the interface allows while the slave still sees
   the core in reset, so the OKAY outcome of that case is not exercised.
-- Sign-off's own mutants drew none on the new logic in the runs looked at;
-  the new logic is judged by the ten own mutants (`make eco1-mutants`).
+- Sign-off's own mutants drew none on the lines that the patch adds in run
+  025 (one changed the refusal that the new map feeds); the new logic is
+  judged by the ten own mutants (`make eco1-mutants`).
 - In two early ECO runs one locked old register came out moved (run 024,
   runs b and c); none has since, and the cause was not traced. The goal of
   no moved cell guards it.
