@@ -29,3 +29,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024-eco1-llr-scaling,eco1 run g,31.0,0,9.9,,0,,
 024-eco1-llr-scaling,eco1 run h,28.9,0,9.9,,0,18147,43933
 025-signoff-eco1,signoff eco1,46.3,0,10.4,,0,18147,43933
+026-release-1.1,signoff eco1 release,46.3,0,10.4,,0,18147,43933
