@@ -203,7 +203,7 @@ eco1-fault-cut-scan-link:
 .PHONY: eco1-equivalence
 eco1-equivalence: private RTL_FILES = $(ECO1_RTL_FILES)
 eco1-equivalence: private SYNTH_DIR = $(ECO1_SYNTH_DIR)
-eco1-equivalence: private EQ_DIR = $(realpath $(ECO1_DIR))/eqcheck
+eco1-equivalence: private EQ_DIR = $(realpath $(ECO1_DIR))/equivalence
 eco1-equivalence: $(ECO1_RESULTS)/6_final.odb $(ECO1_SYNTH_NETLIST)
 	$(call equivalence_run,$<)
 
