@@ -329,5 +329,6 @@ equivalence-final: $(RESULTS)/6_final.odb
 	$(call equivalence_run,$<)
 
 include eco/eco1.mk
+include grade/grade.mk
 include ci.mk
 include tools/sim.mk
