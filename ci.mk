@@ -2,15 +2,18 @@
 
 SIGNOFF_CONFIG := signoff/cancan_sde.toml
 SIGNOFF_ECO1_CONFIG := signoff/cancan_sde_eco1.toml
-SIGNOFF_CORES ?= 7
+SIGNOFF_1200_CONFIG := signoff/cancan_sde_1200.toml
+SIGNOFF_CORES ?= 5
 CI_CORES ?= 7
 
-.PHONY: test test-bench test-bench-eco1 test-flow test-early
+.PHONY: test test-bench test-bench-eco1 test-flow test-early test-bench-grade test-flow-grade test-early-grade
 
-# The release bench, the ECO's patched bench and the flow run side by side,
-# each a make of its own with its log in build/. A parallel make would run
-# the flow's stages side by side too.
-TEST_PARTS := test-bench test-bench-eco1 test-flow
+# The design in development is the 1.2 GHz grade. Its bench, with the
+# mutants and coverage, and its flow run side by side, each a make of its
+# own with its log in build/. A parallel make would run the flow's stages
+# side by side too. Releases 1.0 and 1.1 are guarded by their record checks
+# in make signoff; their parts below can still be run alone.
+TEST_PARTS := test-bench-grade test-flow-grade
 
 test:
 	@mkdir -p build
@@ -42,18 +45,37 @@ test-flow: place
 test-early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def -j $(CI_CORES) --out build/signoff_early
 
+# Bench, coverage and mutants of the grade, on release 1.1's RTL and
+# testbench at 833 ps, and the own mutants of the LLR scaling logic, which
+# the grade carries unchanged
+test-bench-grade: grade-sources eco1-sources
+	signoff run $(SIGNOFF_1200_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_1200
+	$(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad
+
+# The grade's flow through placement, equivalence of its netlist after
+# global placement, the floorplan and stall checks with their bad inputs,
+# and the early check
+test-flow-grade: grade-place
+	$(MAKE) --no-print-directory grade-equivalence grade-check-floorplan grade-check-floorplan-bad \
+	  grade-stall-slack-placed grade-stall-slack-bad test-early-grade
+
+test-early-grade: $(G_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_1200_CONFIG) --early $(G_RESULTS)/3_place.def -j $(CI_CORES) --out build/signoff_early_1200
+
 # Sign-off: every stage from a clean checkout to GDS and views, release
-# 1.0's and then ECO 1's on its database, the own checks of what the sign-off
-# command does not measure with their bad inputs, and the command on both
-# configurations. SIGNOFF_ARGS passes --record or --release to release 1.0's
-# run, SIGNOFF_ECO1_ARGS to the ECO's.
-.PHONY: signoff signoff-checks signoff-checks-eco1
+# 1.0's, then ECO 1's on its database, and the 1.2 GHz grade's, the own
+# checks of what the sign-off command does not measure with their bad
+# inputs, and the command on all three configurations. SIGNOFF_ARGS passes
+# --record or --release to release 1.0's run, SIGNOFF_ECO1_ARGS to the
+# ECO's, SIGNOFF_1200_ARGS to the grade's.
+.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade release-1.0-unchanged release-1.0-unchanged-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO1_ARGS ?=
+SIGNOFF_1200_ARGS ?=
 
 signoff-checks: final views
 	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew views-check lef-check xcheck scan-shift \
-	  equivalence-final eco-bad hold-buffers-bad stall-run-bad
+	  equivalence-final eco-bad hold-buffers-bad stall-run-bad release-1.0-unchanged release-1.0-unchanged-bad
 	$(MAKE) --no-print-directory hold-buffers ODB_FILE=$(RESULTS)/6_final.odb
 
 signoff-checks-eco1: eco1-final eco1-views
@@ -62,10 +84,34 @@ signoff-checks-eco1: eco1-final eco1-views
 	  eco1-mutants eco1-mutants-bad eco1-skew
 	$(MAKE) --no-print-directory hold-buffers ODB_FILE=$(ECO1_RESULTS)/6_final.odb
 
-# The two runs go side by side, in about 10 GB each.
-.PHONY: signoff-run signoff-run-eco1
-signoff: signoff-checks signoff-checks-eco1
-	$(MAKE) --no-print-directory -j 2 signoff-run signoff-run-eco1
+signoff-checks-grade: grade-final grade-views views
+	$(MAKE) --no-print-directory grade-check-floorplan grade-check-floorplan-bad grade-stall-slack \
+	  grade-stall-slack-bad grade-skew grade-timing grade-vt-share grade-vt-share-bad grade-views-check \
+	  grade-lef-check grade-lef-pins grade-lef-pins-bad grade-scan-shift grade-xcheck grade-stall-run \
+	  grade-equivalence grade-equivalence-final
+	$(MAKE) --no-print-directory grade-hold-buffers
+
+# Release 1.0 rebuilt unchanged: its final DEF and netlist equal the
+# release build's (run 023), whose hashes are kept in grade/. The bad input
+# changes one character of a copy of the DEF.
+RELEASE_BAD := $(FLOW_DIR)/release_bad
+release-1.0-unchanged: $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	sha256sum -c grade/release_1_0_final.sha256
+
+release-1.0-unchanged-bad: $(RESULTS)/6_final.def $(RESULTS)/6_final.v
+	@rm -rf $(RELEASE_BAD)
+	@mkdir -p $(RELEASE_BAD)/build/flow/results/asap7/cancan_sde/base
+	@sed '0,/^DESIGN cancan_sde ;/s//DESIGN cancan_sdf ;/' $(RESULTS)/6_final.def > $(RELEASE_BAD)/build/flow/results/asap7/cancan_sde/base/6_final.def
+	@cp $(RESULTS)/6_final.v $(RELEASE_BAD)/build/flow/results/asap7/cancan_sde/base/6_final.v
+	@! (cd $(RELEASE_BAD) && sha256sum -c $(CURDIR)/grade/release_1_0_final.sha256) > $(RELEASE_BAD)/check.log 2>&1
+	@cat $(RELEASE_BAD)/check.log
+	@grep -q "6_final.def: FAILED" $(RELEASE_BAD)/check.log && grep -q "6_final.v: OK" $(RELEASE_BAD)/check.log
+	@echo "release-1.0-unchanged-bad: the check fails on the changed DEF alone, as it must"
+
+# The three runs go side by side, in about 10 GB each.
+.PHONY: signoff-run signoff-run-eco1 signoff-run-1200
+signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade
+	$(MAKE) --no-print-directory -j 3 signoff-run signoff-run-eco1 signoff-run-1200
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
@@ -74,3 +120,7 @@ signoff-run:
 signoff-run-eco1:
 	signoff run $(SIGNOFF_ECO1_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_eco1 $(SIGNOFF_ECO1_ARGS) > build/signoff_eco1.log 2>&1; \
 	  status=$$?; tail -40 build/signoff_eco1.log; exit $$status
+
+signoff-run-1200:
+	signoff run $(SIGNOFF_1200_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_1200 $(SIGNOFF_1200_ARGS) > build/signoff_1200.log 2>&1; \
+	  status=$$?; tail -40 build/signoff_1200.log; exit $$status
