@@ -189,3 +189,60 @@ The ``llrcfg`` test run holds three parts that can also be run alone:
        input that holds a multicycle path from them.
      - ``make eco1-stall-slack`` on the ECO layout and
        ``make eco1-stall-slack-bad`` (run 024)
+
+1.2 GHz grade
+-------------
+
+The plan of the 1.2 GHz grade (release 2.0) was reviewed in the same way,
+with the kit's Liberty views beside the requirements and the plan. Its rows
+are numbered G1 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The port delays are scaled by 833/941, to 336 ps on ``in_*`` and
+       376 ps on ``out_tready`` and ``out_*``. The flash side's
+       clock-to-output and wire do not shrink, so with it still at 380 ps
+       and our side taking the 469 ps that the scaled budget allows, the
+       path across the boundary needs 380 + 469 + 28 = 877 ps against 833.
+       Both blocks pass and the top fails by 44 ps (49 ps on ready and
+       posteriors).
+     - serious
+     - The port delays stay 380, 425 and 425 ps, and 1.0 ns on AHB-Lite.
+       Our side of every port path on ``clk`` loses the full 108 ps, and the
+       ``in_tvalid`` input path, at -55.1 ps from release 1.0's slack, is
+       the first to close.
+     - sign-off timing of the grade at SS with the specification's port
+       budgets, with the ``in_tvalid`` input path's slack before and after
+       recorded in the grade's run record
+   * - G2
+     - Pins placed again on a new placement keep their side and order but
+       can land on other tracks, and a fix for IR drop can move the M9
+       straps. The top's wires then end at release 1.1's coordinates and the
+       swap leaves pins open, while a check of pin sides alone passes.
+     - serious
+     - Every signal pin is placed from release 1.0's LEF abstract (layer,
+       size and coordinates) as a fixed pin before placement. The M9 straps
+       keep release 1.0's offset, width and pitch, and grid changes go on M8
+       and below.
+     - ``make grade-lef-pins``: the grade's LEF compared pin by pin with
+       release 1.0's, signal and supply pins both, with the bad input
+       ``make grade-lef-pins-bad`` (one pin moved by one track)
+   * - G3
+     - The grade is made by branches in scripts that release 1.0 also
+       runs. A guarded branch that reads a variable the release 1.0 build
+       never sets stops the Tcl interpreter, and breaks release 1.0 and the
+       start of ECO 1 with it.
+     - minor
+     - Release 1.0's scripts and settings stay as they are. The grade adds
+       its own files for the stages that differ, so release 1.0's stage
+       stamps keep their content.
+     - ``make signoff``, rebuilding release 1.0 with its record check
+       passing and its final DEF and netlist equal to the release build's

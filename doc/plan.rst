@@ -434,6 +434,110 @@ configuration, which freezes release 1.0's ports, pins, outline, placement,
 clock tree and logic, with the swept gates, new flops, changed registers and
 the flops that follow a new one in its chain listed as exceptions.
 
+Speed grade: 1.2 GHz (release 2.0)
+----------------------------------
+
+The controller's next generation runs the engine at 1.2 GHz (833 ps) and
+wants a drop-in macro with release 1.1's function. The grade is a new
+implementation from synthesis to GDS, not an ECO, and releases 1.0 and 1.1
+stay buildable and unchanged beside it. Three lanes at one cell a cycle give
+3.6 Gcell/s. The workload gives 4,096 cells in 1,366 cycles, 3.5997 Gcell/s
+at 833 ps, against the specification's bound of 3.598, so passes must still
+abut exactly (one idle cycle at each boundary would give 3.5970).
+
+The port delays stay 380 ps on ``in_*``, 425 ps on ``out_tready``, 425 ps on
+the outputs and 1.0 ns on AHB-Lite. They are the neighbours' clock-to-output,
+logic and wire, which do not shrink with our clock, so our side of every
+port path on ``clk`` loses the full 108 ps (941 - 833), as does every
+register-to-register path. Our side is the period less the port delay and
+the 28 ps setup uncertainty, or the period less 28 ps between registers.
+AHB-Lite stays on the 2 ns ``hclk`` and keeps its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, ps
+     - port delay
+     - at 941
+     - at 833
+   * - ``in_*`` to a register
+     - 380
+     - 533
+     - 425
+   * - ``out_tready`` to ``run_q``
+     - 425
+     - 488
+     - 380
+   * - register to ``out_*`` and ``in_tready``
+     - 425
+     - 488
+     - 380
+   * - register to register, ``clk``
+     -
+     - 913
+     - 805
+
+A first version of this section scaled the port delays by 833/941 (336 ps
+in, 376 ps on ready and posteriors). Our side of an input path could then
+take 469 ps, and with the flash side still at 380 ps the boundary path needs
+380 + 469 + 28 = 877 ps against 833. Both blocks would pass while the top
+fails by 44 ps (design review, row G1). Taking 108 ps off release 1.0's
+routed slack at SS gives the first paths to plan for. The ``in_tvalid``
+input path goes from +52.9 to -55.1 ps (run 022), the tree of ``run_q``
+from +164.9 to +56.9 ps, and the lane prior broadcast from +124.5 to
+only +16.5 ps (run 018). These are starting points, not results.
+
+We close with cells, placement and trees before the RTL. Release 1.0 closed
+with 0.4% SLVT. The grade uses LVT and SLVT on the paths that need them,
+with the port registers beside their pins and the ``run_q`` and prior trees
+rebuilt for the shorter cycle. RVT stays first and gives the taps, ties,
+fillers and hold buffers. SLVT is held to at most 32% of cells. Our own
+count on the final layout (``make grade-vt-share``) fails above that, and
+the floorplan check counts it after placement as well.
+
+The RTL changes only where a placed path report shows that cells, placement
+and trees cannot close a path. The change is a patch applied after the LLR
+scaling patch, keeps the function (the locked release 1.1 testbench passes
+on it) and keeps latency within 18 cycles. The stall rule stands: ``run_q``
+is captured in one cycle beside its pin, and copies are allowed only where
+they capture ``out_tready`` on the same edge, because a pipelined copy would
+cost a skid entry.
+
+An SRAM's power grows with its clock, so the drop counts each of the nine
+SRAMs at 2.3 mW (2 mW x 1200 / 1062.5, rounded up). The limit stays 3% per
+rail and the block keeps its share as the Power section gives it, half of
+the 3% with a third of that as margin, so the grid must read under 1.0%.
+The following is an estimate only. It scales release 1.1's measured drop,
+0.626% at 42.35 mW (run 025), by the grade's power:
+
+.. code-block:: text
+
+    SRAMs   9 x 2.3 = 20.70 mW, against 9 x 2.0 = 18.00 mW
+    rest    (42.35 - 18.00) x 1200 / 1062.5 = 27.50 mW
+    total   48.20 mW
+    drop    0.626% x 48.20 / 42.35 = 0.71% (about 5.0 mV), estimate
+
+It leaves out the extra leakage of LVT and SLVT cells and any cells that the
+grade adds. The measured figure will come from the grade's sign-off run and
+is added here then. With the estimate under 1.0%, the grade starts on
+release 1.0's grid.
+
+What stays fixed for the drop-in:
+
+- release 1.1's function (the release 1.0 RTL with the LLR scaling patch),
+  the same SRAMs and the outline, 400.41 x 81.81 um,
+- every signal pin, placed from release 1.0's LEF abstract (layer, size and
+  coordinates) as a fixed pin before placement,
+- the M9 supply straps, which are the supply pins, at release 1.0's offset,
+  width and pitch (6.0, 1.6 and 38.4 um), with any grid change made on M8
+  and below.
+
+The top swaps the LEF and Liberty and moves no wire. Release 1.0's scripts
+and settings stay as they are. The grade adds its own constraints, settings,
+pin table, synthesis script and build folder for the stages that differ, so
+release 1.0's stage stamps keep their content and ECO 1 still runs on
+release 1.0's final database (design review, rows G2 and G3).
+
 Changes from the first plan
 ---------------------------
 
