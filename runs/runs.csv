@@ -30,3 +30,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 024-eco1-llr-scaling,eco1 run h,28.9,0,9.9,,0,18147,43933
 025-signoff-eco1,signoff eco1,46.3,0,10.4,,0,18147,43933
 026-release-1.1,signoff eco1 release,46.3,0,10.4,,0,18147,43933
+027-grade-first-layout,grade run a global route,4.0,0,11.2,6,,18166,
+027-grade-first-layout,grade run b global route,20.0,0,10.4,16,,18102,
+027-grade-first-layout,grade run b routed,21.4,0,9.9,16,0,18102,43487
+028-grade-sram-clock-feeds,grade gates moved up routed,24.1,0,3.8,12,0,,
+028-grade-sram-clock-feeds,grade SRAM feeds routed,32.6,0,10.6,12,0,18096,43446
