@@ -15,8 +15,10 @@ CI_CORES ?= 7
 # in make signoff; their parts below can still be run alone.
 TEST_PARTS := test-bench-grade test-flow-grade
 
+# Both parts read the patched sources, so they are made first, once.
 test:
 	@mkdir -p build
+	@$(MAKE) --no-print-directory grade-sources eco1-sources > build/test-sources.log 2>&1 || { cat build/test-sources.log; exit 1; }
 	@for part in $(TEST_PARTS); do \
 	  ( $(MAKE) --no-print-directory $$part > build/$$part.log 2>&1; echo $$? > build/$$part.status ) & \
 	done; wait
