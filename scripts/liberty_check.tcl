@@ -159,12 +159,16 @@ proc flat_check {kind edge port clock} {
     set delay [expr {$kind eq "setup" ? "max" : "min"}]
     set period [get_property [get_clocks $clock] period]
     set worst ""
-    foreach path [flat_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $delay -group_path_count 200] {
+    # A reset's figure subtracts each end's own latency, which the order by
+    # slack does not follow, so every end is searched for it.
+    set reset [expr {[dict get $launch [get_full_name $port]] eq ""}]
+    set count [expr {$reset ? 100000 : 200}]
+    foreach path [flat_paths -${edge}_from $port -to [get_clocks $clock] -path_delay $delay -group_path_count $count] {
         set end [get_property $path endpoint]
         if {[get_property $end is_port]} continue
         set slack [get_property $path slack]
         set value [expr {$kind eq "setup" ? $period - $slack : -$slack}]
-        if {[dict get $launch [get_full_name $port]] eq ""} {
+        if {$reset} {
             set value [expr {$value - [get_property [get_property $path endpoint_clock_pin] arrival_min_rise]}]
         }
         if {$worst eq "" || $value > [lindex $worst 0]} { set worst [list $value [on_sram $path]] }
