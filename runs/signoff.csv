@@ -15,6 +15,22 @@ cancan_sde,setup_slack_ns,0.052858
 cancan_sde,synth_cells,39907
 cancan_sde,timed_endpoints,38874
 cancan_sde,wire_length_um,355236
+cancan_sde_1200,bench_latency_cycles,15
+cancan_sde_1200,bench_ready_low_pct,58.6
+cancan_sde_1200,bench_throughput_gcells,3.5997
+cancan_sde_1200,cell_area_um2,6549.95
+cancan_sde_1200,core_area_um2,31720.6
+cancan_sde_1200,die_area_um2,32757.5
+cancan_sde_1200,excepted_endpoints,2888
+cancan_sde_1200,exceptions,11
+cancan_sde_1200,hold_slack_ns,0.004961
+cancan_sde_1200,max_delays_ns,7.833
+cancan_sde_1200,period_ns,0.833
+cancan_sde_1200,power_mw,47.5438
+cancan_sde_1200,setup_slack_ns,0.02928
+cancan_sde_1200,synth_cells,38950
+cancan_sde_1200,timed_endpoints,38906
+cancan_sde_1200,wire_length_um,352729
 cancan_sde_eco1,bench_latency_cycles,15
 cancan_sde_eco1,bench_ready_low_pct,58.6
 cancan_sde_eco1,bench_throughput_gcells,3.1865
