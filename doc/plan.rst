@@ -518,9 +518,10 @@ The following is an estimate only. It scales release 1.1's measured drop,
     drop    0.626% x 48.20 / 42.35 = 0.71% (about 5.0 mV), estimate
 
 It leaves out the extra leakage of LVT and SLVT cells and any cells that the
-grade adds. The measured figure will come from the grade's sign-off run and
-is added here then. With the estimate under 1.0%, the grade starts on
-release 1.0's grid.
+grade adds. With the estimate under 1.0%, the grade starts on release 1.0's
+grid. Sign-off measured 0.671% on VDD and 0.816% (5.71 mV) on VSS at
+47.5 mW (run 029), above the estimate because the worst point moved to the
+hub's north edge, and still under 1.0%, so the grid below M9 stays as it is.
 
 What stays fixed for the drop-in:
 
