@@ -537,11 +537,81 @@ layout (release 1.0: +686.2 ps, run 024). The ``clk`` arcs move by at most
 Latency stays at 15 cycles and throughput at 3.1865 Gcell/s on the workload
 (run 025).
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade: release 1.1's function with ``clk`` at
+833 ps, laid out anew in release 1.0's outline. It is a drop-in for the
+top. The top swaps the LEF and the Liberty models and moves no wire.
+Figures in this section come from the grade's layout as run 029 signed it
+off.
+
+The abstract has release 1.0's 231 pins, signal and supply, in the same
+order, direction, layer and shape (``make grade-lef-pins``). Every signal
+pin was fixed at release 1.0's place before placement, and the M9 straps,
+which are the supply pins, keep release 1.0's offset, width and pitch
+(6.0, 1.6 and 38.4 um). The tables of the sections Outline, Pins and Supply
+pins above hold for release 2.0 as they stand. Firmware is release 1.1's,
+LLRCFG included.
+
+The views come from ``make grade-views`` into ``build/g1200/views``, with the
+same file names as release 1.0's, and pass ``make grade-views-check`` and
+``make grade-lef-check``. The port budgets stay in picoseconds as release
+1.x's (the section Port budgets), counted from the mean clock arrival at
+the registers, and ``hclk``, the shift clocks and the uncertainties are
+unchanged. Only the period of ``clk`` changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.x
+     - release 2.0
+   * - ``clk`` period, func
+     - 941 ps
+     - 833 ps
+   * - ``clk`` mean arrival at the registers, SS and FF
+     - 339.9 ps, 202.9 ps
+     - 354.1 ps, 211.6 ps
+   * - ``clk`` arrivals at SS, early and late, SRAMs included
+     - 286.0 to 345.4 ps, 331.6 to 407.1 ps
+     - 289.2 to 345.6 ps, 331.0 to 403.3 ps
+   * - ``hclk`` mean arrival at the registers, SS and FF
+     - 126.8 ps, 73.8 ps
+     - 135.9 ps, 77.8 ps
+   * - ``out_tvalid`` clock to output in the SS model, from the ``clk`` pin
+     - 762.5 ps
+     - 713.2 ps
+   * - ``in_tvalid`` setup in the SS model, against the ``clk`` pin
+     - 157.7 ps
+     - 27.4 ps
+   * - setup and hold of the block at SS and FF (sign-off)
+     - +52.9 ps, +10.4 ps
+     - +29.3 ps, +5.0 ps
+
+A top that balances its tree gives the ``clk`` pin the grade's mean arrival
+as insertion delay, 14 ps more than release 1.x's at SS. The neighbours'
+own delays stay within the budgets that release 1.x gave them, so nothing
+outside the block needs to be faster. The top keeps its own bound on
+``rst_n`` and ``hresetn``, as for release 1.x.
+
+Power on the workload rises with the clock: 47.5 mW an instance at TT with
+each SRAM counted at 2.3 mW (clock tree 3.6 mW, leakage 1.2 mW), 380 mW for
+eight instances, against 42.3 mW and 338 mW. The block's own static drop is
+0.671% on VDD and 0.816% (5.71 mV) on VSS with every M9 strap fed, which
+leaves the top at least 2.1% of the supply on each rail. The current per
+strap pair rises in proportion, about 12% over release 1.x's.
+
+Latency stays at 15 cycles, and the workload gives 3.5997 Gcell/s at
+833 ps (run 029).
+
 Not checked, and estimates
 --------------------------
 
 - The SRAMs have typical-only Liberty views, so every timing and power
-  figure through them is an estimate, even in the SS and FF models.
+  figure through them is an estimate, even in the SS and FF models. In
+  release 2.0 each SRAM is counted at 2.3 mW for the drop, the
+  specification's scaling of 2 mW to 1.2 GHz.
 - The Liberty models were compared against the flat timing of the block
   only at their own corners and in func mode.
 - No top has yet been routed against the abstract, and no top grid has yet

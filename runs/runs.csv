@@ -35,3 +35,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 027-grade-first-layout,grade run b routed,21.4,0,9.9,16,0,18102,43487
 028-grade-sram-clock-feeds,grade gates moved up routed,24.1,0,3.8,12,0,,
 028-grade-sram-clock-feeds,grade SRAM feeds routed,32.6,0,10.6,12,0,18096,43446
+029-signoff-grade,signoff grade,29.3,0,5.0,12,0,18096,43446
+030-release-2.0,signoff grade release,29.3,0,5.0,12,0,18096,43446

@@ -16,37 +16,41 @@ lane column, with the clock trunk along the strip below them. ECO 1's new
 cells (release 1.1) are drawn alone with the macros in
 `runs/cancan_sde_eco1.png` (run 024): the host's read and decode logic in
 the middle, the LLR logic below each lane column and the shift broadcast
-along the south edge.
+along the south edge. The routed layout of the 1.2 GHz grade (release 2.0,
+run 029) is `runs/cancan_sde_1200_routed.png`, with the same floorplan,
+pins and supply straps.
 
 ## Targets and results
 
-Status: **signed off, release 1.1 (ECO 1, LLR scaling) on release 1.0.**
-`make signoff` from a clean checkout of commit e51acd1 (run 025) rebuilt
-release 1.0 to GDS and views, made ECO 1 on its final database, passed
-every own check of both, and gave SIGNOFF PASS for both configurations:
-`signoff/cancan_sde.toml` (release 1.0, its record check passing unchanged)
-and `signoff/cancan_sde_eco1.toml` (ECO 1, its figures recorded in
-`runs/signoff.csv`). The release run of ECO 1, run 026, passed with
-nothing open. Release 1.0 was signed off in runs 022 and 023. Figures that depend on the SRAMs rest on
-their typical-only views and are estimates.
+Status: **signed off, release 2.0 (the 1.2 GHz grade), beside releases
+1.0 and 1.1.** `make signoff` from a clean checkout (run 029) rebuilt
+release 1.0 to GDS and views, made ECO 1 on its final database, built the
+1.2 GHz grade from synthesis to GDS and views, passed every own check of
+all three, and gave SIGNOFF PASS for `signoff/cancan_sde.toml` and
+`signoff/cancan_sde_eco1.toml` (both record checks passing unchanged) and
+for `signoff/cancan_sde_1200.toml` (its figures recorded in
+`runs/signoff.csv`). The grade's release run, run 030, passed with nothing
+open. Releases 1.0 and 1.1 were signed off in runs 022, 023, 025 and 026.
+Figures that depend on the SRAMs rest on their typical-only views and are
+estimates.
 
-| target | specification | release 1.0 | release 1.1 (ECO 1) |
-|---|---|---|---|
-| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps (sign-off, run 022, 45cf96e) | setup +46.3 ps at SS, hold +10.4 ps at FF, func; shift +2,202.5 / +10.4 ps (sign-off, run 025, e51acd1) |
-| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes (run 022) | the same (run 025); AHB input slack +308.4 ps at SS, against +686.2 (run 024) |
-| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 (bench `+test=workload`, run 022) | 3.1865 (run 025) |
-| latency, above beat to LLRs | at most 18 cycles | 15 (run 022) | 15, no stage added (runs 024, 025) |
-| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists (runs 019, 022) | 58.6% (bench `+test=stall30`, run 025) |
-| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF (`make stall-slack-final`, run 018) | LLRCFG and its copies: +222.1 ps at SS, hold +31.1 ps at FF, a multicycle path refused (`make eco1-stall-slack`, run 024) |
-| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF (`make skew`, run 022) | 75.8 ps late, 59.7 ps early at SS; 40.6 ps at FF (`make eco1-skew`, run 025) |
-| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW (run 022) | 0.626% (4.38 mV) at 42.35 mW (run 025) |
-| SLVT share | at most 32% of cells | 0.4% (165 of 43,542, run 022) | 0.4% (188 of 43,933, run 024) |
-| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 (run 022) | the same; LEF pins equal release 1.0's (run 025) |
-| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core (runs 001, 008, 022) | unchanged, frozen by the ECO's sign-off (run 025) |
-| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) (runs 004, 022) | 43,933 cells and 3,521 taps (run 025) |
-| ECO 1 changes | targets set from the patch before the first ECO run | | 731 cells added (at most 900), 340 removed (at most 800), none resized or moved, 1,871 nets rerouted (at most 2,000) for 1,229 changed (run 025) |
-| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass (run 022) | the same (run 025) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% (run 022) | 96.1%, 95.8%; 100% and 100%; the own mutants of the new logic 10 of 10 (run 025) |
+| target | specification | release 1.0 | release 1.1 (ECO 1) | release 2.0 (1.2 GHz grade) |
+|---|---|---|---|---|
+| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps (sign-off, run 022, 45cf96e) | setup +46.3 ps at SS, hold +10.4 ps at FF, func; shift +2,202.5 / +10.4 ps (sign-off, run 025, e51acd1) | 833 ps, the same corner: setup +29.3 ps at SS, hold +5.0 ps at FF (+15.0 ps at TT), func; shift +2,466.0 / +5.0 ps (sign-off, run 029, 1ccbb2f) |
+| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes (run 022) | the same (run 025); AHB input slack +308.4 ps at SS, against +686.2 (run 024) | the same, crossings check passes (run 029) |
+| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 (bench `+test=workload`, run 022) | 3.1865 (run 025) | at least 3.598 Gcell/s: 3.5997 (run 029) |
+| latency, above beat to LLRs | at most 18 cycles | 15 (run 022) | 15, no stage added (runs 024, 025) | 15 (run 029) |
+| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists (runs 019, 022) | 58.6% (bench `+test=stall30`, run 025) | 58.6% (bench, run 029); the own stall run 59.1%, no cell lost or repeated |
+| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF (`make stall-slack-final`, run 018) | LLRCFG and its copies: +222.1 ps at SS, hold +31.1 ps at FF, a multicycle path refused (`make eco1-stall-slack`, run 024) | `run_q` +128.6 ps, lane priors +102.1 ps, LLRCFG copies +232.9 ps at SS; hold +10.9 ps at FF at the least; a multicycle path refused (`make grade-stall-slack`, run 029) |
+| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF (`make skew`, run 022) | 75.8 ps late, 59.7 ps early at SS; 40.6 ps at FF (`make eco1-skew`, run 025) | 72.3 ps late, 56.4 ps early at SS; 39.4 ps at FF (`make grade-skew`, run 029) |
+| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW (run 022) | 0.626% (4.38 mV) at 42.35 mW (run 025) | SRAMs at 2.3 mW: VDD 0.671%, VSS 0.816% (5.71 mV) at 47.5 mW (run 029) |
+| SLVT share | at most 32% of cells | 0.4% (165 of 43,542, run 022) | 0.4% (188 of 43,933, run 024) | 6.3% (2,744 of 43,446), LVT 13.8% (`make grade-vt-share`, run 029) |
+| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 (run 022) | the same; LEF pins equal release 1.0's (run 025) | the same; signal and supply pins of the LEF equal release 1.0's (`make grade-lef-pins`, run 029) |
+| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core (runs 001, 008, 022) | unchanged, frozen by the ECO's sign-off (run 025) | release 1.0's die and core, every signal pin fixed at release 1.0's place (run 029) |
+| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) (runs 004, 022) | 43,933 cells and 3,521 taps (run 025) | 43,446 cells and 3,521 taps after routing (38,950 synthesized) (run 029) |
+| ECO 1 changes | targets set from the patch before the first ECO run | | 731 cells added (at most 900), 340 removed (at most 800), none resized or moved, 1,871 nets rerouted (at most 2,000) for 1,229 changed (run 025) | |
+| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass (run 022) | the same (run 025) | 0 router violations, drc and lvs pass (run 029) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% (run 022) | 96.1%, 95.8%; 100% and 100%; the own mutants of the new logic 10 of 10 (run 025) | 96.1%, 95.8%; 100% and 100%; the own mutants of the LLR logic 10 of 10 (run 029) |
 
 The design is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply; sign-off's timing is already flat.
@@ -58,11 +62,12 @@ across a hierarchy does not apply; sign-off's timing is already flat.
 | `rtl/` | the design, one module per file |
 | `tb/` | the self-checking testbench, the reference model, and behavioral models of both SRAM macros |
 | `tests/` | the four-state and scan shift benches, and bad inputs that show each own check failing (`tests/cases/`) |
-| `constraints/` | SDC by mode (`func`, `shift`) |
+| `constraints/` | SDC by mode (`func`, `shift`), and the grade's func SDC at 833 ps |
 | `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap, stitching and re-stitching, clock tree, routing, ECO |
 | `scripts/` | own checks and utilities: stall and broadcast slack, skew, hold buffers by kind, timing, floorplan check, scan chain trace, outline, views and their Liberty and LEF checks, picture |
 | `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the changed-register list, the cone copy, the ECO script and its checks, the frozen exceptions and the mutants of the new logic |
-| `signoff/` | sign-off configurations of release 1.0 and ECO 1, with the own checks' faults, and the specification's locked limits |
+| `grade/` | the 1.2 GHz grade (release 2.0): its settings, pin table from release 1.0's LEF and the pin script, its step after the clock tree, the SLVT count, the make file of its stages, views and own checks, and the hashes of release 1.0's final layout |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1 and the 1.2 GHz grade, with the own checks' faults, and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review, the integration notes for the top |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, equivalence and simulation programs; see `tools/README.rst` |
@@ -75,7 +80,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (run by `.ci/run`), three parts side by side with their logs in `build/`: sign-off's bench, coverage and mutants on the release RTL; the same on ECO 1's patched RTL and bench, with the own mutants of the new logic and their bad input; and the flow through placement, equivalence of the placed netlist, the floorplan and stall-slack checks with their bad inputs and sign-off's early check. Routed-layout checks run in `make signoff` |
+| `make test` | the test command (run by `.ci/run`), on the design in development, the 1.2 GHz grade: its patched sources first, then two parts side by side with their logs in `build/`: sign-off's bench, coverage and mutants on release 1.1's RTL and bench at 833 ps with the own mutants of the LLR scaling logic and their bad input; and the grade's flow through placement, equivalence of the placed netlist, the floorplan and stall-slack checks with their bad inputs and sign-off's early check. Releases 1.0 and 1.1 are guarded by their record checks in `make signoff`; their own CI parts (`make test-bench`, `test-bench-eco1`, `test-flow`) can still be run alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, under `build/flow` |
 | `make views`, `make views-check`, `make lef-check` | hand-off views and their checks (see below) |
 | `make stall-slack`, `make stall-slack-final`, `make skew`, `make timing` | slack of the stall and broadcast nets (placed, routed), skew in the core domain, timing by mode and corner |
@@ -87,7 +92,10 @@ which is the project's sign-off.
 | `make eco1-sources`, `make eco1-synth`, `make eco1`, `make eco1-final` | ECO 1: the patched copy of the RTL and bench, its synthesis, the ECO on release 1.0's final database, and its final netlist, parasitics and GDS (under `build/eco1` and the flow's `eco1` variant) |
 | `make eco1-views`, `make eco1-views-check`, `make eco1-lef-check`, `make eco1-lef-pins` | the views of release 1.1 and their checks, the LEF's pins against release 1.0's |
 | `make eco1-stall-slack`, `make eco1-shift-nets`, `make eco1-scan-shift`, `make eco1-xcheck`, `make eco1-equivalence`, `make eco1-mutants` | the own checks on the ECO layout, netlist and patched RTL |
-| `make signoff` | every stage to GDS and views for release 1.0, then ECO 1 on its database, the own checks of what sign-off does not measure with their bad inputs, then the whole sign-off of both configurations side by side (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`); `SIGNOFF_ARGS` and `SIGNOFF_ECO1_ARGS` (`--record`, `--release`) are passed on |
+| `make grade-sources`, `make grade-synth`, `make grade-place` ... `make grade-final` | the 1.2 GHz grade stage by stage under `build/g1200`: release 1.1's sources, synthesis at 833 ps, floorplan to GDS with the routed ECO stage |
+| `make grade-views`, `make grade-views-check`, `make grade-lef-check`, `make grade-lef-pins` | the views of release 2.0 and their checks, the LEF's signal and supply pins against release 1.0's (`grade-lef-pins-bad` moves one pin one track and must fail) |
+| `make grade-stall-slack`, `make grade-skew`, `make grade-timing`, `make grade-vt-share`, `make grade-scan-shift`, `make grade-xcheck`, `make grade-stall-run`, `make grade-equivalence-final`, `make grade-hold-buffers` | the own checks on the grade's layout, netlist and RTL |
+| `make signoff` | every stage to GDS and views for release 1.0, ECO 1 on its database and the 1.2 GHz grade, the own checks of what sign-off does not measure with their bad inputs (release 1.0's final DEF and netlist against the release build's hashes among them), then the whole sign-off of all three configurations side by side (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`); `SIGNOFF_ARGS`, `SIGNOFF_ECO1_ARGS` and `SIGNOFF_1200_ARGS` (`--record`, `--release`) are passed on |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
 inputs changes. With `LAYOUT_AS_BUILT=1` no stage has a rule, so a check
@@ -127,7 +135,9 @@ the clock latency at the register, which the block's own bound on them
 leaves out, so the top keeps its own `set_max_delay` on those ports. The
 figures on the final layout are in the run record "020: hand-off views".
 The top's side of the hand-off is in the integration notes (Cancan-SDE
-integration notes).
+integration notes). Release 1.1's views come from `make eco1-views` into
+`build/eco1/views` and release 2.0's from `make grade-views` into
+`build/g1200/views`, with the same file names and checks.
 
 ## Release 1.0
 
@@ -220,6 +230,74 @@ Open in release 1.1, beside release 1.0's items below:
 - The run table has no overflow for the ECO runs, since the incremental
   global route reports none after its own rerouting passes, and no area or
   overflow for the first build of run 021, whose logs were not kept.
+
+## Release 2.0
+
+Release 2.0 is the 1.2 GHz grade: release 1.1's function with `clk` at
+833 ps, implemented anew from synthesis to GDS in release 1.0's outline,
+with every pin, signal and supply, where release 1.0 has it, so that the
+top swaps the LEF and the Liberty models and moves no wire (the plan,
+section Speed grade: 1.2 GHz). It builds release 1.1's RTL unchanged: no
+path needed an RTL change, so no timing patch follows the LLR scaling
+patch. Release 1.0's and ECO 1's scripts, settings and stamps are
+unchanged, and `make signoff` rebuilds them with their record checks
+passing and release 1.0's final DEF and netlist equal to the release
+build's (run 029).
+
+The grade has its own constraints (`constraints/cancan_sde_1200_func.sdc`,
+the port budgets as release 1.x's), settings (`grade/config.mk`), build
+folder (`build/g1200`), synthesis script at high effort, pin table written
+from release 1.0's LEF (`grade/pins_release_1_0.tcl`, fixed before
+placement), and its own step after the clock tree (`grade/cts_finish.tcl`),
+which feeds every SRAM clock gate from its trunk tap. Timing closed with
+the cell library alone: synthesis and repair put 13.8% of the cells in LVT
+and 6.3% in SLVT, and the `in_tvalid` input path, at -53.4 ps on release
+1.0's layout timed at 833 ps, ends at +32.6 ps (runs 027 to 029). Its
+sign-off configuration is `signoff/cancan_sde_1200.toml` with its design
+file `grade/design_1200.json` (the release 1.1 bench at 833 ps) and its own
+record in `runs/signoff.csv`.
+
+Release 2.0 is built from commit 38b1513. Its release run, run 030
+(`signoff run signoff/cancan_sde_1200.toml --release`), passed the release
+bars with nothing open and every figure equal to run 029's record. The
+views come from `make grade-views` into `build/g1200/views`, with the same
+file names as release 1.0's, and pass `make grade-views-check`,
+`make grade-lef-check` and `make grade-lef-pins`.
+
+What changes for the top: the timing models, with `clk` at 833 ps and a
+mean clock arrival 14 ps later than release 1.x's at SS, and the power,
+47.5 mW an instance on the workload against 42.3 mW. Pins, outline, supply
+straps, port budgets in picoseconds and firmware are release 1.1's
+(integration notes, section Release 2.0).
+
+Closed in release 2.0: the grade's plan section and review rows G1 to G3
+with their checks; synthesis, floorplan, pins, grid, scan, clock tree,
+routing and ECO stage at 833 ps; SIGNOFF PASS with the specification's
+targets of the grade; the own checks (stall and broadcast slack with
+LLRCFG, skew at SS and FF, SLVT share, scan shift, four-state, sustained
+stall run, equivalence of the placed and routed netlists, the floorplan
+check, the views with their Liberty and LEF checks, and the LEF's pins
+against release 1.0's with a pin one track off as bad input); CI on the
+grade.
+
+Open in release 2.0, beside release 1.0's and 1.1's items:
+
+- Sign-off's hold at FF is +5.0 ps, on the path from `scan_in[0]` to an SI
+  pin, where the flow's own view reads +10.6 ps with its 10 ps margin. The
+  difference on that port path was not traced. Every path has positive
+  hold slack at every corner.
+- The drop on VSS is 0.816% against the block's 1.0% share, 0.18% of room,
+  and it came out above the plan's estimate of 0.71% because the worst
+  point moved to the hub's north edge (run 029).
+- Skew at SS is 72.3 ps against 80 ps. The SRAM feeds from the taps made
+  room (run 028), but a later change to the tree has 7.7 ps to spend.
+- The SRAM inputs carry 885 hold buffers, 131 more than release 1.0's,
+  all in the pin channels.
+- A first attempt at the skew, moving late clock gates up the tree, made it
+  worse (113.3 ps) and was taken out (run 028).
+- The grade's thread count is pinned at seven, since the layout repeats
+  exactly only at a fixed count; another count gives another, equally
+  valid, layout that has not been signed off.
 
 ## RTL freeze
 
