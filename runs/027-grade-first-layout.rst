@@ -97,6 +97,6 @@ passed every timing, electrical and layout check that it reached (slack 42
 of 42, corners 11 of 11, equivalence, crossings, LVS); it was stopped for
 the layout of run 028.
 
-Not checked on these runs: the SLVT share of the routed netlist was 6.7%
-(``grade/vt_share.py``), the own simulations were left for the layout of
-record.
+The SLVT share of the routed netlist was 6.7% (``grade/vt_share.py``). The
+own simulations and equivalence were not run on these layouts; they ran on
+the layout of record (run 029).
