@@ -72,7 +72,9 @@ global routing side by side at seven threads.
      - 12.6%, 6.2%
 
 Run b keeps 16 ps more at global route for 1.2% fewer cells, so the grade
-synthesizes at high effort. Repair puts LVT and SLVT where the paths need
+synthesizes at high effort. Run a was also routed, without its ECO stage,
+and extracted with the kit's rules: +11.6 ps at SS and +9.7 ps of hold at
+FF, against run b's +21.4 and +9.9 ps below. Repair puts LVT and SLVT where the paths need
 them, well inside the 32% limit.
 
 Routed layout of run b

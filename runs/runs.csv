@@ -31,6 +31,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 025-signoff-eco1,signoff eco1,46.3,0,10.4,,0,18147,43933
 026-release-1.1,signoff eco1 release,46.3,0,10.4,,0,18147,43933
 027-grade-first-layout,grade run a global route,4.0,0,11.2,6,,18166,
+027-grade-first-layout,grade run a routed,11.6,0,9.7,6,0,18166,
 027-grade-first-layout,grade run b global route,20.0,0,10.4,16,,18102,
 027-grade-first-layout,grade run b routed,21.4,0,9.9,16,0,18102,43487
 028-grade-sram-clock-feeds,grade gates moved up routed,24.1,0,3.8,12,0,,
