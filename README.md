@@ -283,9 +283,12 @@ grade.
 Open in release 2.0, beside release 1.0's and 1.1's items:
 
 - Sign-off's hold at FF is +5.0 ps, on the path from `scan_in[0]` to an SI
-  pin, where the flow's own view reads +10.6 ps with its 10 ps margin. The
-  difference on that port path was not traced. Every path has positive
-  hold slack at every corner.
+  pin. The port's budget counts from a lane 0 register that is clocked
+  35 ps before the capturing flop at FF, and the path carries one hold
+  buffer. The flow's own view of the same constraints reads +10.6 ps; the
+  5.6 ps between the two views was not traced. Every path has positive
+  hold slack at every corner, and the top ties the scan inputs in
+  functional use.
 - The drop on VSS is 0.816% against the block's 1.0% share, 0.18% of room,
   and it came out above the plan's estimate of 0.71% because the worst
   point moved to the hub's north edge (run 029).
