@@ -330,5 +330,6 @@ equivalence-final: $(RESULTS)/6_final.odb
 
 include eco/eco1.mk
 include grade/grade.mk
+include spares/spares.mk
 include ci.mk
 include tools/sim.mk
