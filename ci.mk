@@ -3,17 +3,20 @@
 SIGNOFF_CONFIG := signoff/cancan_sde.toml
 SIGNOFF_ECO1_CONFIG := signoff/cancan_sde_eco1.toml
 SIGNOFF_1200_CONFIG := signoff/cancan_sde_1200.toml
-SIGNOFF_CORES ?= 5
+SIGNOFF_SPARES_CONFIG := signoff/cancan_sde_1200_spares.toml
+SIGNOFF_CORES ?= 3
 CI_CORES ?= 7
 
 .PHONY: test test-bench test-bench-eco1 test-flow test-early test-bench-grade test-flow-grade test-early-grade
+.PHONY: test-bench-spares test-flow-spares test-early-spares
 
-# The design in development is the 1.2 GHz grade. Its bench, with the
-# mutants and coverage, and its flow run side by side, each a make of its
-# own with its log in build/. A parallel make would run the flow's stages
-# side by side too. Releases 1.0 and 1.1 are guarded by their record checks
-# in make signoff; their parts below can still be run alone.
-TEST_PARTS := test-bench-grade test-flow-grade
+# The design in development is the production base of the 1.2 GHz grade.
+# Its bench, with the mutants and coverage, and its flow run side by side,
+# each a make of its own with its log in build/. A parallel make would run
+# the flow's stages side by side too. Releases 1.0, 1.1 and 2.0 are guarded
+# by their record checks in make signoff; their parts below can still be run
+# alone.
+TEST_PARTS := test-bench-spares test-flow-spares
 
 # Both parts read the patched sources, so they are made first, once.
 test:
@@ -64,16 +67,36 @@ test-flow-grade: grade-place
 test-early-grade: $(G_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_1200_CONFIG) --early $(G_RESULTS)/3_place.def -j $(CI_CORES) --out build/signoff_early_1200
 
+# Bench, coverage and mutants of the base, which builds the grade's RTL and
+# testbench, and the own mutants of the LLR scaling logic
+test-bench-spares: grade-sources eco1-sources
+	signoff run $(SIGNOFF_SPARES_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_spares
+	$(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad
+
+# The base's flow through placement with the spares in, the spare check
+# with its bad inputs, equivalence of the netlist with the spares, the
+# floorplan and stall checks with their bad inputs, and the early check
+test-flow-spares: spares-place
+	$(MAKE) --no-print-directory spares-check-placed spares-check-bad spares-equivalence \
+	  spares-check-floorplan spares-check-floorplan-bad spares-stall-slack-placed spares-stall-slack-bad \
+	  test-early-spares
+
+test-early-spares: $(S_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_SPARES_CONFIG) --early $(S_RESULTS)/3_place.def -j $(CI_CORES) --out build/signoff_early_spares
+
 # Sign-off: every stage from a clean checkout to GDS and views, release
-# 1.0's, then ECO 1's on its database, and the 1.2 GHz grade's, the own
-# checks of what the sign-off command does not measure with their bad
-# inputs, and the command on all three configurations. SIGNOFF_ARGS passes
-# --record or --release to release 1.0's run, SIGNOFF_ECO1_ARGS to the
-# ECO's, SIGNOFF_1200_ARGS to the grade's.
-.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade release-1.0-unchanged release-1.0-unchanged-bad
+# 1.0's, then ECO 1's on its database, the 1.2 GHz grade's and its
+# production base's, the own checks of what the sign-off command does not
+# measure with their bad inputs, and the command on all four
+# configurations. SIGNOFF_ARGS passes --record or --release to release 1.0's
+# run, SIGNOFF_ECO1_ARGS to the ECO's, SIGNOFF_1200_ARGS to the grade's and
+# SIGNOFF_SPARES_ARGS to the base's.
+.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares release-1.0-unchanged release-1.0-unchanged-bad
+.PHONY: release-2.0-unchanged release-2.0-unchanged-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO1_ARGS ?=
 SIGNOFF_1200_ARGS ?=
+SIGNOFF_SPARES_ARGS ?=
 
 signoff-checks: final views
 	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew views-check lef-check xcheck scan-shift \
@@ -87,6 +110,7 @@ signoff-checks-eco1: eco1-final eco1-views
 	$(MAKE) --no-print-directory hold-buffers ODB_FILE=$(ECO1_RESULTS)/6_final.odb
 
 signoff-checks-grade: grade-final grade-views views
+	$(MAKE) --no-print-directory release-2.0-unchanged release-2.0-unchanged-bad
 	$(MAKE) --no-print-directory grade-check-floorplan grade-check-floorplan-bad grade-stall-slack \
 	  grade-stall-slack-bad grade-skew grade-timing grade-vt-share grade-vt-share-bad grade-views-check \
 	  grade-lef-check grade-lef-pins grade-lef-pins-bad grade-scan-shift grade-xcheck grade-stall-run \
@@ -110,10 +134,34 @@ release-1.0-unchanged-bad: $(RESULTS)/6_final.def $(RESULTS)/6_final.v
 	@grep -q "6_final.def: FAILED" $(RELEASE_BAD)/check.log && grep -q "6_final.v: OK" $(RELEASE_BAD)/check.log
 	@echo "release-1.0-unchanged-bad: the check fails on the changed DEF alone, as it must"
 
-# The three runs go side by side, in about 10 GB each.
-.PHONY: signoff-run signoff-run-eco1 signoff-run-1200
-signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade
-	$(MAKE) --no-print-directory -j 3 signoff-run signoff-run-eco1 signoff-run-1200
+# Release 2.0 rebuilt unchanged, in the same way: its final DEF and netlist
+# equal the build of runs 029 and 030, whose hashes are kept in spares/.
+RELEASE_2_0_BAD := $(G_DIR)/release_bad
+release-2.0-unchanged: $(G_RESULTS)/6_final.def $(G_RESULTS)/6_final.v
+	sha256sum -c spares/release_2_0_final.sha256
+
+release-2.0-unchanged-bad: $(G_RESULTS)/6_final.def $(G_RESULTS)/6_final.v
+	@rm -rf $(RELEASE_2_0_BAD)
+	@mkdir -p $(RELEASE_2_0_BAD)/build/g1200/flow/results/asap7/cancan_sde/g1200
+	@sed '0,/^DESIGN cancan_sde ;/s//DESIGN cancan_sdf ;/' $(G_RESULTS)/6_final.def > $(RELEASE_2_0_BAD)/build/g1200/flow/results/asap7/cancan_sde/g1200/6_final.def
+	@cp $(G_RESULTS)/6_final.v $(RELEASE_2_0_BAD)/build/g1200/flow/results/asap7/cancan_sde/g1200/6_final.v
+	@! (cd $(RELEASE_2_0_BAD) && sha256sum -c $(CURDIR)/spares/release_2_0_final.sha256) > $(RELEASE_2_0_BAD)/check.log 2>&1
+	@cat $(RELEASE_2_0_BAD)/check.log
+	@grep -q "6_final.def: FAILED" $(RELEASE_2_0_BAD)/check.log && grep -q "6_final.v: OK" $(RELEASE_2_0_BAD)/check.log
+	@echo "release-2.0-unchanged-bad: the check fails on the changed DEF alone, as it must"
+
+signoff-checks-spares: spares-final spares-views views
+	$(MAKE) --no-print-directory spares-check-placed spares-check-routed spares-check-bad \
+	  spares-check-floorplan spares-check-floorplan-bad spares-stall-slack spares-stall-slack-bad \
+	  spares-skew spares-timing spares-vt-share spares-vt-share-bad spares-views-check spares-lef-check \
+	  spares-lef-pins spares-lef-pins-bad spares-scan-shift spares-xcheck spares-stall-run \
+	  spares-equivalence spares-equivalence-final
+	$(MAKE) --no-print-directory spares-hold-buffers
+
+# The four runs go side by side, in about 10 GB each.
+.PHONY: signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares
+signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares
+	$(MAKE) --no-print-directory -j 4 signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
@@ -126,3 +174,7 @@ signoff-run-eco1:
 signoff-run-1200:
 	signoff run $(SIGNOFF_1200_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_1200 $(SIGNOFF_1200_ARGS) > build/signoff_1200.log 2>&1; \
 	  status=$$?; tail -40 build/signoff_1200.log; exit $$status
+
+signoff-run-spares:
+	signoff run $(SIGNOFF_SPARES_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_spares $(SIGNOFF_SPARES_ARGS) > build/signoff_spares.log 2>&1; \
+	  status=$$?; tail -40 build/signoff_spares.log; exit $$status

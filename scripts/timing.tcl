@@ -10,8 +10,10 @@ if {[info exists ::env(ODB_FILE)]} {
     read_def $::env(DEF_FILE)
 }
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+
+# Wires go in ahead of the constraints: the port budgets count from the
+# register at the tree's mean arrival, which the timer picks as it reads
+# them.
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     read_spef $::env(SPEF_FILE)
     set parasitics extracted
@@ -20,6 +22,8 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
     estimate_parasitics -placement
     set parasitics estimated
 }
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 set report [open $::env(REPORT) w]
 foreach {kind delay} {setup max hold min} {

@@ -5,6 +5,15 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(ODB_FILE)
 
+# The port budgets count from the register at the tree's mean arrival, which
+# the timer picks as it reads the constraints. WIRES_FIRST = 1 reads the
+# extraction ahead of them, so that the pick is made with the wires in; the
+# views of releases 1.0 to 2.0 were written without it.
+set wires_first [expr {[info exists ::env(WIRES_FIRST)] && $::env(WIRES_FIRST)}]
+if {$wires_first && $::env(VIEW) ne ".lef"} {
+    read_spef $::env(SPEF_FILE)
+}
+
 switch -- $::env(VIEW) {
     .lef {
         write_abstract_lef -bloat_occupied_layers $::env(OUT)
@@ -37,7 +46,9 @@ switch -- $::env(VIEW) {
         set ::clock_tree_built 1
         read_sdc $::env(SDC_FILE)
         set_propagated_clock [all_clocks]
-        read_spef $::env(SPEF_FILE)
+        if {!$wires_first} {
+            read_spef $::env(SPEF_FILE)
+        }
         write_timing_model -library_name cancan_sde_$::env(CORNER) -cell_name cancan_sde $::env(OUT)
     }
 }

@@ -22,7 +22,24 @@ foreach inst [$block getInsts] {
     set x [expr {[spare_um [expr {[$bbox xMin] + [$bbox xMax]}]] / 2.0}]
     set y [expr {[spare_um [expr {[$bbox yMin] + [$bbox yMax]}]] / 2.0}]
     set area [spare_area_of $areas $x $y]
-    if {$area eq ""} continue
+
+    # Global placement may leave a cell over a macro; it counts at the
+    # nearest point of the nearest area, where legalization will put it.
+    if {$area eq ""} {
+        set best ""
+        foreach candidate $areas {
+            lassign $candidate name ax0 ay0 ax1 ay1
+            set near_x [expr {min(max($x, $ax0), $ax1)}]
+            set near_y [expr {min(max($y, $ay0), $ay1)}]
+            set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set area $candidate
+                set clamped [list $near_x $near_y]
+            }
+        }
+        lassign $clamped x y
+    }
     set reach [lindex $area 5]
     if {[spare_is_tight [$inst getName]]} { set reach $::spare_reach_near }
     puts $handle [format "%.3f %.3f %.1f %s" $x $y $reach [lindex $area 0]]
@@ -67,8 +84,8 @@ proc spare_nearest_flops {flops x y count} {
 }
 
 # Cluster cells
-# The cells sit in two rows around the site, unlegalized; detailed placement
-# puts them on sites.
+# The cells sit in rows of about 3 um centered on the site, unlegalized;
+# detailed placement puts them on sites.
 proc spare_cell {block master name x y} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} { error "spares: can't create $name of $master" }
@@ -112,6 +129,9 @@ foreach site $sites {
     }
     if {$neighbour eq ""} { error "spares: no $clock scan flop near $name" }
 
+    set row_width [ord::microns_to_dbu 3.0]
+    set x [expr {$x - $row_width / 2}]
+    set y [expr {$y - $row_height}]
     set offset 0
     set row 0
     foreach {kind master count} $::spare_mix {
@@ -120,7 +140,7 @@ foreach site $sites {
             set cell_y [expr {$y + $row * $row_height}]
             set inst [spare_cell $block $master ${name}_$kind$index $cell_x $cell_y]
             incr offset [[$inst getMaster] getWidth]
-            if {$offset > [ord::microns_to_dbu 3.0]} {
+            if {$offset > $row_width} {
                 set offset 0
                 incr row
             }

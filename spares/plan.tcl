@@ -18,7 +18,7 @@ set ::spare_mix {
     ff   SDFHx1_ASAP7_75t_R  2
 }
 set ::spare_tie_master TIELOx1_ASAP7_75t_L
-set ::spare_clusters 76
+set ::spare_clusters 88
 
 # Largest share of the standard cells (taps, fill and decaps aside) that the
 # spares may take, in percent of the count and of the area

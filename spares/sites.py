@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Spare cluster sites: a greedy cover of the logic cells, each within its
-reach of a site, then extra sites where an area's share of the clusters
-falls short of its share of the logic."""
+"""Spare cluster sites: a greedy cover of every area, point by point, and of
+the logic cells, each within its reach of a site, then extra sites where an
+area's share of the clusters falls short of its share of the logic."""
 
 import argparse
 import heapq
@@ -99,8 +99,9 @@ def main():
     parser.add_argument("areas")
     parser.add_argument("output")
     parser.add_argument("--clusters", type=int, required=True)
-    parser.add_argument("--margin", type=float, default=2.5)
-    parser.add_argument("--pitch", type=float, default=2.0)
+    parser.add_argument("--spread", type=float, default=2.0)
+    parser.add_argument("--margin", type=float, default=1.5)
+    parser.add_argument("--pitch", type=float, default=1.5)
     args = parser.parse_args()
 
     areas = read_areas(args.areas)
@@ -109,7 +110,17 @@ def main():
 
     # Cover at the reach less the margin that the cluster's own spread and
     # legalization take
-    bins = bins_of(cells, lambda reach: reach - args.margin)
+    # Every point of an area is covered at the area's reach less the
+    # cluster's own spread, so cells that the tree and repair add or move
+    # later are covered too. The cells are covered at a further margin for
+    # their moves in legalization.
+    points = []
+    for name, x0, y0, x1, y1, reach in areas:
+        for x in range(math.ceil(x0), math.floor(x1) + 1):
+            for y in range(math.ceil(y0), math.floor(y1) + 1):
+                points.append((float(x), float(y), reach, name))
+    bins = bins_of(points, lambda reach: reach - args.spread)
+    bins += bins_of(cells, lambda reach: reach - args.spread - args.margin)
     chosen = greedy_cover(lattice, bins)
     covering = len(chosen)
 

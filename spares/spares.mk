@@ -38,7 +38,7 @@ $(S_STAMPS)/floorplan.sha: $(S_SYNTH_NETLIST)
 $(S_STAMPS)/place.sha: S_STAGE_INPUTS = $(S_FLOW_SHARED) grade/pins.tcl grade/pins_release_1_0.tcl flow/scan_stitch.tcl $(S_SPARE_FILES)
 $(S_STAMPS)/cts.sha: S_STAGE_INPUTS = $(S_FLOW_SHARED) flow/cts.tcl grade/cts_finish.tcl flow/scan_restitch.tcl
 $(S_STAMPS)/grt.sha: S_STAGE_INPUTS = $(S_FLOW_SHARED) flow/route.tcl
-$(S_STAMPS)/eco.sha: S_STAGE_INPUTS = flow/eco.tcl flow/route.tcl $(S_SDC_FILES) tools/spares.mk
+$(S_STAMPS)/eco.sha: S_STAGE_INPUTS = spares/eco.tcl flow/route.tcl spares/config.mk $(S_SDC_FILES) tools/spares.mk
 
 ifndef LAYOUT_AS_BUILT
 
@@ -70,8 +70,9 @@ $(S_RESULTS)/5_1_grt.odb: $(S_RESULTS)/4_cts.odb $(S_STAMPS)/grt.sha
 $(S_RESULTS)/5_3_fillcell.odb: $(S_RESULTS)/5_1_grt.odb
 	$(S_ORFS) do-5_2_route do-5_3_fillcell
 
-# The last setup and hold misses, repaired on the routed database by release
-# 1.0's ECO script under the grade's constraints
+# The last setup and hold misses, repaired on the routed database under the
+# grade's constraints, with hold to the flow's margin
+S_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' spares/config.mk)
 spares-eco: $(S_RESULTS)/5_route.odb
 
 $(S_RESULTS)/5_route.odb: $(S_RESULTS)/5_3_fillcell.odb $(S_STAMPS)/eco.sha
@@ -117,6 +118,56 @@ spares-equivalence: $(S_RESULTS)/3_place.odb
 
 spares-equivalence-final: $(S_RESULTS)/6_final.odb
 	$(call equivalence_run,$<)
+
+# Spare clusters against the plan, on the placed and on the routed base. The
+# bad inputs take out the first cluster of the hub's first pin channel, and
+# tie the output of spare_c00_inv0 into the logic.
+S_SPARE_BAD := $(S_DIR)/spare_bad
+S_SPARE_REPORT = $(S_REPORTS)/spare_check_$(subst spares-check-,,$@)
+s_spare_check = ODB_FILE=$(1) REPORT=$(2) $(call pnr_script,scripts/spare_check.tcl) > $(basename $(2)).log 2>&1
+s_spare_bad = BAD=$(1) ODB_FILE=$(S_RESULTS)/3_place.odb OUT_ODB=$(2) \
+  $(call pnr_script,tests/cases/spare_bad.tcl) > $(S_SPARE_BAD)/$(1)_plant.log 2>&1 \
+  || { tail -5 $(S_SPARE_BAD)/$(1)_plant.log; exit 1; }
+
+.PHONY: spares-check-placed spares-check-routed spares-check-bad spares-fault-cluster-removed spares-fault-output-connected
+spares-check-placed: $(S_RESULTS)/3_place.odb
+spares-check-routed: $(S_RESULTS)/6_final.odb
+spares-check-placed spares-check-routed: scripts/spare_check.tcl spares/plan.tcl
+	@mkdir -p $(S_REPORTS)
+	@rm -f $(S_SPARE_REPORT).txt
+	@$(call s_spare_check,$(filter %.odb,$^),$(S_SPARE_REPORT).txt) || \
+	  { cat $(S_SPARE_REPORT).txt 2>/dev/null || tail -20 $(S_SPARE_REPORT).log; exit 1; }
+	@cat $(S_SPARE_REPORT).txt
+	@tail -1 $(S_SPARE_REPORT).txt | grep -qx "SPARE CHECK PASS"
+
+spares-check-bad: $(S_RESULTS)/3_place.odb scripts/spare_check.tcl tests/cases/spare_bad.tcl
+	@mkdir -p $(S_SPARE_BAD)
+	@rm -f $(S_SPARE_BAD)/cluster_removed.txt $(S_SPARE_BAD)/output_connected.txt
+	@$(call s_spare_bad,cluster_removed,$(S_SPARE_BAD)/cluster_removed.odb)
+	@! $(call s_spare_check,$(S_SPARE_BAD)/cluster_removed.odb,$(S_SPARE_BAD)/cluster_removed.txt)
+	@grep "^clusters: [0-9]* clusters, fewer than the plan's" $(S_SPARE_BAD)/cluster_removed.txt
+	@echo "spares-check-bad: the check fails on the removed cluster, as it must"
+	@$(call s_spare_bad,output_connected,$(S_SPARE_BAD)/output_connected.odb)
+	@! $(call s_spare_check,$(S_SPARE_BAD)/output_connected.odb,$(S_SPARE_BAD)/output_connected.txt)
+	@grep "^open outputs: spare_c00_inv0/Y is on " $(S_SPARE_BAD)/output_connected.txt
+	@echo "spares-check-bad: the check fails on the spare output tied into the logic, as it must"
+
+# Faults for sign-off: the same bad inputs planted in the placed base itself
+spares-fault-cluster-removed spares-fault-output-connected: $(S_RESULTS)/3_place.odb
+	@mkdir -p $(S_SPARE_BAD)
+	@$(call s_spare_bad,$(subst -,_,$(subst spares-fault-,,$@)),$(S_SPARE_BAD)/fault.odb)
+	mv $(S_SPARE_BAD)/fault.odb $(S_RESULTS)/3_place.odb
+
+# Endpoints of the routed base by setup slack class at SS, over the design and
+# by cluster area
+.PHONY: spares-slack-classes
+spares-slack-classes: $(S_RESULTS)/6_final.odb scripts/slack_classes.tcl spares/plan.tcl $(S_SDC_FILES)
+	@mkdir -p $(S_REPORTS)
+	@SCAN_FREE=0 ODB_FILE=$< SDC_FILE=$(S_FUNC_SDC) SPEF_FILE=$(S_RESULTS)/6_final.spef CORNER=SS \
+	  CORNER_LIBS="$(call corner_libs,SS)" REPORT=$(S_REPORTS)/slack_classes.txt \
+	  $(call pnr_script,scripts/slack_classes.tcl) > $(S_REPORTS)/slack_classes.log 2>&1 \
+	  || { tail -20 $(S_REPORTS)/slack_classes.log; exit 1; }
+	@cat $(S_REPORTS)/slack_classes.txt
 
 # Threshold flavors of the final layout: SLVT at most 32% of the cells. The
 # bad input renames 40% of the cells to SLVT.
@@ -192,7 +243,7 @@ spares-hold-buffers: $(S_RESULTS)/6_final.odb
 # each Liberty model in a session with its corner alone.
 S_VIEWS := $(S_DIR)/views
 S_VIEW_FILES := $(addprefix $(S_VIEWS)/cancan_sde,.gds .v .spef .lef $(MODES:%=_%.sdc) $(CORNER_NAMES:%=_%.lib))
-s_view_run = SCAN_FREE=0 ODB_FILE=$(S_RESULTS)/6_final.odb SPEF_FILE=$(S_RESULTS)/6_final.spef OUT=$@ \
+s_view_run = SCAN_FREE=0 WIRES_FIRST=1 ODB_FILE=$(S_RESULTS)/6_final.odb SPEF_FILE=$(S_RESULTS)/6_final.spef OUT=$@ \
   $(1) $(call pnr_script,scripts/views.tcl) > $(S_REPORTS)/views_$(@F).log 2>&1 || { tail -5 $(S_REPORTS)/views_$(@F).log; exit 1; }
 
 .PHONY: spares-views spares-views-check spares-lef-check spares-lef-pins spares-lef-pins-bad
