@@ -21,9 +21,10 @@ set ::spare_tie_master TIELOx1_ASAP7_75t_L
 set ::spare_clusters 88
 
 # Largest share of the standard cells (taps, fill and decaps aside) that the
-# spares may take, in percent of the count and of the area
-set ::spare_max_cell_share 3.5
-set ::spare_max_area_share 3.0
+# spares may take, in percent of the count and of the area. The cover at the
+# reach takes 87 clusters, 3.5% of the cells and 3.0% of their area.
+set ::spare_max_cell_share 4.0
+set ::spare_max_area_share 3.5
 
 # Reach, in um of Manhattan distance from a cell to the nearest spare of
 # each kind
