@@ -246,3 +246,69 @@ are numbered G1 onward.
        stamps keep their content.
      - ``make signoff``, rebuilding release 1.0 with its record check
        passing and its final DEF and netlist equal to the release build's
+
+Production base with spare cells
+--------------------------------
+
+The plan of the production base of the grade (release 2.1) was reviewed in
+the same way. Its rows are numbered S1 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Spare flops have their clock pins tied low. They are unclocked, and
+       their D, SI and SE pins are unconstrained endpoints, about 100 flops
+       and up to 300 endpoints, so sign-off's constraint check and the
+       early check both fail. A fix flop hung later on a leaf through a
+       30 um stub adds about 5 fF there, which costs every sink of that
+       leaf 9 to 19 ps at SS against 7.7 ps of skew margin, and nothing
+       can be rebalanced.
+     - serious
+     - Spare flops are ordinary scan flops. Each takes the ungated leaf
+       nearest its cluster and is balanced by the tree builder, its D is
+       tied low, and it is stitched into its clock's chain.
+     - the early check on the base (run 031) and sign-off's constraint
+       check (run 033), skew at SS and FF (``make spares-skew``, run 031),
+       scan shift through every chain (``make spares-scan-shift``, run 031)
+   * - S2
+     - A one-gate fix through an x1 RVT spare 30 um away adds two legs of
+       about 5 fF each, 45 to 110 ps, while the grade's worst setup slack
+       is +29.3 ps (``in_tvalid`` +32.6 ps). A metal-only fix cannot resize
+       the spare.
+     - serious
+     - The spare gates are x2 LVT, and the reach follows from slack: 10 to
+       15 um near the tight paths and 30 um elsewhere. The plan gives the
+       cost per micron and the least slack that a metal-only fix can use.
+     - the spare check on the placed and routed base, with the distance
+       from every logic cell to the nearest spare of each kind by area
+       (``make spares-check-placed``, ``make spares-check-routed``, and
+       ``make spares-check-bad`` on a bad input, run 031); the plan,
+       section "Spare cells: the production base (release 2.1)"
+   * - S3
+     - The ``in_*`` pins lie over the hub's north pin channel, and the
+       input register and its port buffers sit at y = 80 um, 42 um from
+       the hub's logic band. One of the tightest paths has no cluster
+       within 30 um.
+     - serious
+     - Every hub pin channel is a cluster area of its own, with a cluster
+       in its north half.
+     - the spare check's reach of the input stage's cells (run 031)
+   * - S4
+     - A fix flop for the AHB slave on a ``clk`` leaf makes an
+       unsynchronized crossing and lands in a ``clk`` chain. A new scan
+       link between two leaves needs a hold buffer that no cluster holds.
+       No spare flop has an asynchronous reset.
+     - minor
+     - Spare flops take the clock of their area, and those on ``hclk`` go
+       into chain 7. Every cluster holds a delay cell. A fix that needs an
+       asynchronous reset is an all-layer ECO.
+     - the floorplan check's chain-domain item on the base
+       (``make spares-check-floorplan``, run 031); the plan's list of what
+       a metal-only fix can and cannot do

@@ -539,6 +539,413 @@ pin table, synthesis script and build folder for the stages that differ, so
 release 1.0's stage stamps keep their content and ECO 1 still runs on
 release 1.0's final database (design review, rows G2 and G3).
 
+Spare cells: the production base (release 2.1)
+----------------------------------------------
+
+Release 2.1 is the production base of the 1.2 GHz grade. It takes release
+2.0's synthesized netlist through placement and routing again, with
+clusters of spare cells among the logic, so that a later fix of a few gates
+can be made in the metal and via layers alone while the base layers stay as
+they were taped out. Releases up to 2.0 have no spare cells, which is why
+ECO 1 put its new cells in free sites and was an all-layer ECO.
+
+Cluster mix
+~~~~~~~~~~~
+
+Every cluster holds the same 17 cells. The gates have their inputs tied
+low and their outputs open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2_ASAP7_75t_L``
+     - 3
+     - inversion, and a constant 1 from the tie
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a repeater on a new or longer net
+   * - ``NAND2x2_ASAP7_75t_L``, ``NOR2x2_ASAP7_75t_L``
+     - 2 each
+     - any small function, in one stage
+   * - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+     - a term gated in or out without changing polarity
+   * - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - a select or a hold term in one cell
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - a polarity or parity change
+   * - ``HB1xp67_ASAP7_75t_L``
+     - 1
+     - hold delay, about 15 ps at FF
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new register
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties the cluster's spare inputs
+
+The gates are x2 and LVT because a metal-only fix can change neither the
+size nor the threshold of a cell, so a spare must already be strong enough
+for a tight path. The kit has AOI21 and OAI21 no larger than x1. The flops
+are the chains' own scan flop in the size and flavor of most of them, so a
+fix register shifts and is checked like the others. The delay cell is for hold, because
+a fix that shortens a path or adds a scan link can fall short at FF, where
+the grade's least hold slack is +5.0 ps. The tie-low cell holds every gate
+input and every flop's D of its own cluster, so no spare input floats and
+no tie net leaves its cluster. The gates, the tie cell and its net are
+dont_touch, so that repair leaves them alone. The flops are not, for the
+reasons given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters
+     - 88, of which 87 cover the reach
+   * - spare cells
+     - 1,496
+   * - spare cell area
+     - 196.3 um2 (2.231 um2 a cluster)
+   * - standard cells of the routed base
+     - 45,140 cells, 6,750.1 um2
+   * - share of the spares
+     - 3.31% of the cells and 2.91% of the area (at most 4.0% and 3.5%)
+
+The cell areas are the kit's LEF sizes. The base's standard cells are every
+cell of the routed DEF except taps, fillers and decaps, the spares
+included.
+
+The clusters are placed after global placement and repair, ahead of
+detailed placement, which puts their cells on legal sites. A greedy cover
+takes sites until every point of every area, on a 1 um grid, lies within
+the area's reach of one, in Manhattan distance less 2 um for the cluster's
+own spread, and every logic cell within its reach less another 1.5 um for
+its move in legalization. Covering the areas and not only the cells seen at
+insertion keeps the reach for the cells that the tree and the repairs add
+or move later (run 032). The remaining sites, up to 88, go to the areas
+whose share of the clusters is furthest below their share of the logic.
+The areas follow the placed macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - reach
+     - logic cells
+     - clusters
+   * - west column
+     - 30 um
+     - 22
+     - 3
+   * - hub, first pin channel
+     - 15 um
+     - 2,436
+     - 8
+   * - hub, second pin channel
+     - 15 um
+     - 115
+     - 6
+   * - hub, band under the line buffers
+     - 30 um
+     - 6,777
+     - 10
+   * - lane 0, pin channel
+     - 15 um
+     - 3,571
+     - 12
+   * - lane 0, band
+     - 30 um
+     - 7,144
+     - 7
+   * - lane 1, pin channel
+     - 15 um
+     - 3,334
+     - 13
+   * - lane 1, band
+     - 30 um
+     - 7,800
+     - 9
+   * - lane 2, pin channel
+     - 15 um
+     - 3,081
+     - 13
+   * - lane 2, band
+     - 30 um
+     - 7,229
+     - 7
+
+The logic cells are counted when the clusters are inserted. The registers of
+the input stage (``u_input``), the output skid (``u_skid``), the lane LLR
+stages (``u_llr``) and the lane priors (``transport_prior``) take the 15 um
+reach wherever they sit. The input register and its port buffers lie under
+the ``in_*`` pins at the north edge of the hub's first channel, about 42 um
+from the hub's band, so each hub channel is an area of its own with
+clusters in its north half (design review, row S3). The base has four
+clusters in the north half of the first channel and three in the second.
+
+Reach and slack
+~~~~~~~~~~~~~~~
+
+A fix through a spare adds two legs of wire, one from the original driver to
+the spare and one from the spare back to the load. A leg costs in three
+ways: its capacitance on the original driver, its capacitance on the spare,
+and the wire's own RC delay. The flow's RC table gives M2 to M4 a mean of
+34.3 ohm/um and 0.176 fF/um. At SS, with a 20 ps input edge, the kit's
+tables give the INVx2 LVT 2.3 ps more delay for every fF of load between 2
+and 10 fF, and the INVx1 RVT 5.6 ps (means of rise and fall). With a driver
+as strong as the spare, the legs' capacitance alone then costs
+(2.3 + 2.3) x 0.176 = 0.82 ps/um through an x2 LVT spare, and 1.98 ps/um
+through an x1 RVT one.
+
+The table gives the full cost, looked up in the same tables, for an
+inverter spare driven by its equal, with a 1 fF load at the end, on the
+slower of the two edges. The spare's column includes the slower edge that
+reaches it through its input leg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - leg length
+     - leg capacitance
+     - on the driver
+     - on the spare
+     - wire RC
+     - two legs, x2 LVT
+     - two legs, x1 RVT
+   * - 5 um
+     - 0.88 fF
+     - 1.9 ps
+     - 1.6 ps
+     - 0.5 ps
+     - 4.0 ps
+     - 13.1 ps
+   * - 10 um
+     - 1.76 fF
+     - 4.6 ps
+     - 4.8 ps
+     - 1.3 ps
+     - 10.7 ps
+     - 28.4 ps
+   * - 15 um
+     - 2.64 fF
+     - 6.8 ps
+     - 7.7 ps
+     - 2.5 ps
+     - 17.0 ps
+     - 43.5 ps
+   * - 30 um
+     - 5.28 fF
+     - 13.6 ps
+     - 17.5 ps
+     - 7.6 ps
+     - 38.8 ps
+     - 92.3 ps
+
+The x2 LVT spare thus costs about 1.1 ps/um at 15 um and 1.3 ps/um at
+30 um, the x1 RVT 2.9 and 3.1 ps/um. A one-gate fix adds the spare's own
+delay as well, 8.4 ps for the INVx2 LVT with its 1 fF load and 13.8 ps for
+the INVx1 RVT. Through an x2 LVT spare such a fix costs 25.4 ps at 15 um
+and 47.2 ps at 30 um, and through an x1 RVT spare 30 um away it would cost
+106 ps (design review, row S2). Rounded up, the least slack that a
+metal-only fix can use is
+
+- 30 ps on a path whose cells take the 15 um reach (the pin channels and
+  the tight registers),
+- 50 ps elsewhere,
+
+where the original driver is as strong as the spare. The rehearsal of
+run 033 wired an inverter pair 11 um from a weaker driver and cost 49.7 ps,
+about 20 ps of it on the driver, whose net went from 2.1 to 4.1 fF. Behind
+an x1 driver we therefore count 20 ps more, 50 ps near the tight paths and
+70 ps elsewhere.
+
+The rounding leaves room for a NAND2 or NOR2 spare, about 3 ps slower than
+the inverter. BUFx2, AND2x2, OR2x2 and XOR2x2 are two stages and cost 14 to
+20 ps more. The driver's leg also slows every other path through the
+driver's net, by 6.8 ps at 15 um and 13.6 ps at 30 um. A fix on a path with
+less slack is an all-layer ECO, unless a spare of the right kind lies nearer
+than the reach, which the spare check reports for every logic cell.
+
+Spare flops
+~~~~~~~~~~~
+
+Before the tree is built, each spare flop's clock pin joins the clock of
+most of the 16 flops nearest its cluster. The tree builder then hangs it on
+the ungated leaf nearest the cluster and balances it like any other sink.
+The D input is tied low. SI and SE join the chain of the flop's clock ahead
+of the nearest flop of that clock, and after the tree the spare flops are
+stitched again by clock leaf with every other flop. In the host's area most
+flops are on ``hclk``, so two clusters have ``hclk`` spare flops and chain
+7 grows from 83 to 87 flops. The base has 176 spare flops in 8,888 chain
+flops. Every other spare flop is on ``clk``, in
+chains 0 to 6.
+
+A spare flop with its clock pin tied low would be unclocked, and its D, SI
+and SE would be unconstrained endpoints, which fail sign-off's constraint
+check and the early check. A flop hung on a leaf later, with a 30 um stub,
+adds about 5 fF to the leaf and 9 to 19 ps at SS to every sink on it,
+against 7.7 ps of skew margin (72.3 ps against 80 ps), and metal alone has
+nothing to rebalance it with (design review, row S1). A fix register of the
+AHB slave on a ``clk`` leaf would also make an unsynchronized crossing and
+land in a ``clk`` chain (design review, row S4). Sign-off's constraint
+check and the early check pass on the base with its spare flops.
+
+What a metal-only fix can do
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix rewires existing cells and the spares within their reach.
+It can change or add a few gates of logic, add a register on its area's
+clock from the spare flops, buffer a net, take a constant 0 from the tie
+cell or a 1 through a spare inverter, and add hold delay. It cannot
+
+- resize a cell or change its threshold,
+- add a register with an asynchronous reset, because the SDFH flops have
+  none, so such a fix is an all-layer ECO,
+- add a cell that the clusters do not hold, a clock gate among them,
+- move a cell, a pin or the clock tree.
+
+Spare flops are on ungated leaves, so a fix register in a stage that the
+stall freezes must hold its value itself. Its D takes its own output while
+the stage's enable is low, through a select built from spare gates. A new
+scan link between two leaves may need the cluster's delay cell for hold,
+which adds about 15 ps at FF.
+
+What stays fixed for the drop-in:
+
+- release 2.0's function, until a fix changes it, and the outline,
+  400.41 x 81.81 um,
+- every signal pin, placed from release 1.0's LEF abstract (layer, size and
+  coordinates),
+- the M9 supply straps at release 1.0's offset, width and pitch (6.0, 1.6
+  and 38.4 um),
+- the grade's constraints and port budgets, and the specification's limits
+  for the grade, which the base's sign-off takes unchanged.
+
+Release 2.0's files and stages stay as they are, and a rebuild of release
+2.0 is checked against the hashes of its final DEF and netlist.
+
+Setup slack on the base
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table counts the base's timing endpoints by their worst setup slack at
+SS in the func mode (``make spares-slack-classes``, run 032). An endpoint
+counts in the area that holds its cell, and an SRAM or line-buffer pin in
+the channel it faces. The figures are the router's timing on the flow's
+extracted wires, which reads the worst endpoint about 20 ps lower than
+sign-off does (release 2.0: +21.4 ps against +29.3 ps), so the classes
+lean to the safe side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - area
+     - < 30 ps
+     - 30 to 50 ps
+     - 50 to 100 ps
+     - 100 to 200 ps
+     - 200 ps or more
+     - unconstrained
+   * - west column
+     - 0
+     - 0
+     - 0
+     - 1
+     - 5
+     - 6
+   * - hub, first pin channel
+     - 16
+     - 53
+     - 95
+     - 188
+     - 592
+     - 0
+   * - hub, second pin channel
+     - 0
+     - 0
+     - 4
+     - 16
+     - 169
+     - 0
+   * - hub, band
+     - 2
+     - 29
+     - 27
+     - 277
+     - 3,082
+     - 0
+   * - lane 0, pin channel
+     - 0
+     - 0
+     - 27
+     - 475
+     - 1,708
+     - 1
+   * - lane 0, band
+     - 0
+     - 0
+     - 117
+     - 958
+     - 1,712
+     - 3
+   * - lane 1, pin channel
+     - 0
+     - 0
+     - 28
+     - 257
+     - 1,822
+     - 0
+   * - lane 1, band
+     - 24
+     - 24
+     - 77
+     - 742
+     - 2,301
+     - 0
+   * - lane 2, pin channel
+     - 0
+     - 0
+     - 28
+     - 233
+     - 1,639
+     - 0
+   * - lane 2, band
+     - 0
+     - 0
+     - 84
+     - 676
+     - 2,119
+     - 4
+   * - output ports
+     - 0
+     - 6
+     - 36
+     - 0
+     - 34
+     - 0
+   * - all 19,697
+     - 42
+     - 112
+     - 523
+     - 3,823
+     - 15,183
+     - 14
+
+The worst endpoint in this view is ``u_input.data_q[0][3]`` at +10.3 ps.
+The 42 endpoints under 30 ps, in the input stage of the hub's first
+channel, the skid entries along the south edge of the hub's band and
+lane 1's band, cannot take a metal-only fix. The 112 between 30 and 50 ps
+can, through a spare within 15 um and behind a driver as strong as the
+spare. Every other endpoint has 50 ps or more. The view leaves 14 pins
+untimed, the eight scan-out gates and six pins in the lane 0 and lane 2
+bands. Sign-off's constraint check, which judges every endpoint in each
+mode, passes on the base (run 034).
+
 Changes from the first plan
 ---------------------------
 

@@ -294,12 +294,12 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -end_incremental
 }
 set route_ms [expr {[clock milliseconds] - $start_time}]
-set violations 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+if {![file exists $drc_report]} {
+    error "rehearsal: no report from detailed_route"
 }
+set handle [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 # Router changes
 set touched_names [lmap changed $touched { $changed getName }]
@@ -324,7 +324,7 @@ say [format "routing: %d touched nets (%s), %d other nets rewired by the router,
     [llength $touched] [join $touched_names ", "] [llength $neighbours] [llength $unrouted] $violations \
     [expr {$route_ms / 1000.0}]]
 
-# Cells: the edit adds, moves and resizes none.
+# Cells, which the edit must leave as they were
 set cells_after [cell_states $block]
 set cell_changes 0
 dict for {name state} $cells_after {

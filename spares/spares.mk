@@ -21,6 +21,7 @@ S_SYNTH_NETLIST := $(G_SYNTH_NETLIST)
 S_SPARE_FILES := spares/plan.tcl spares/insert.tcl spares/sites.py
 
 include tools/spares.mk
+include tools/rehearsal.mk
 
 .PHONY: spares-floorplan spares-place spares-cts spares-grt spares-route spares-eco spares-final
 
@@ -168,6 +169,40 @@ spares-slack-classes: $(S_RESULTS)/6_final.odb scripts/slack_classes.tcl spares/
 	  $(call pnr_script,scripts/slack_classes.tcl) > $(S_REPORTS)/slack_classes.log 2>&1 \
 	  || { tail -20 $(S_REPORTS)/slack_classes.log; exit 1; }
 	@cat $(S_REPORTS)/slack_classes.txt
+
+# Metal-only rehearsal on a scratch copy of the routed base, not released:
+# two spare inverters of one cluster wired as a pair into a net with setup
+# slack, the changed nets routed alone, and sign-off's frozen, equiv and rtl
+# checks on the copy
+R_VARIANT := rehearsal
+R_DIR := $(S_DIR)/rehearsal
+R_RESULTS := $(R_DIR)/results/asap7/cancan_sde/$(R_VARIANT)
+R_REPORTS := $(R_DIR)/reports/asap7/cancan_sde/$(R_VARIANT)
+
+.PHONY: spares-rehearsal spares-rehearsal-signoff
+ifndef LAYOUT_AS_BUILT
+spares-rehearsal: $(R_RESULTS)/6_final.gds
+
+$(R_RESULTS)/6_1_fill.odb: $(S_RESULTS)/6_final.odb $(S_RESULTS)/6_final.spef spares/rehearsal.tcl flow/route.tcl $(S_FUNC_SDC)
+	mkdir -p $(R_RESULTS) $(R_REPORTS)
+	$(call s_rehearsal_run,$(R_RESULTS)/6_1_fill.new.odb) > $(R_REPORTS)/rehearsal.log 2>&1 \
+	  || { grep "^REHEARSAL" $(R_REPORTS)/rehearsal.log; tail -20 $(R_REPORTS)/rehearsal.log; exit 1; }
+	@grep "^REHEARSAL" $(R_REPORTS)/rehearsal.log
+	cp $(S_RESULTS)/6_final.sdc $(R_RESULTS)/6_1_fill.sdc
+	mv $(R_RESULTS)/6_1_fill.new.odb $@
+
+$(R_RESULTS)/6_final.odb: $(R_RESULTS)/6_1_fill.odb
+	$(R_ORFS) do-6_report
+	cp $(R_RESULTS)/6_1_fill.sdc $(R_RESULTS)/6_final.sdc
+
+$(R_RESULTS)/6_final.gds: $(R_RESULTS)/6_final.odb
+	$(R_ORFS) do-gds
+
+$(R_RESULTS)/6_final.def $(R_RESULTS)/6_final.spef: $(R_RESULTS)/6_final.odb
+endif
+
+spares-rehearsal-signoff: $(R_RESULTS)/6_final.def $(R_RESULTS)/6_final.gds
+	signoff run signoff/cancan_sde_1200_spares_rehearsal.toml --only frozen,equiv,rtl -j 4 --out build/signoff_rehearsal
 
 # Threshold flavors of the final layout: SLVT at most 32% of the cells. The
 # bad input renames 40% of the cells to SLVT.
