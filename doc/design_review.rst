@@ -274,9 +274,9 @@ the same way. Its rows are numbered S1 onward.
      - Spare flops are ordinary scan flops. Each takes the ungated leaf
        nearest its cluster and is balanced by the tree builder, its D is
        tied low, and it is stitched into its clock's chain.
-     - the early check on the base (run 031) and sign-off's constraint
-       check (run 033), skew at SS and FF (``make spares-skew``, run 031),
-       scan shift through every chain (``make spares-scan-shift``, run 031)
+     - the early check on the base (run 032) and sign-off's constraint
+       check (run 034), skew at SS and FF (``make spares-skew``, run 032),
+       scan shift through every chain (``make spares-scan-shift``, run 032)
    * - S2
      - A one-gate fix through an x1 RVT spare 30 um away adds two legs of
        about 5 fF each, 45 to 110 ps, while the grade's worst setup slack
@@ -289,7 +289,7 @@ the same way. Its rows are numbered S1 onward.
      - the spare check on the placed and routed base, with the distance
        from every logic cell to the nearest spare of each kind by area
        (``make spares-check-placed``, ``make spares-check-routed``, and
-       ``make spares-check-bad`` on a bad input, run 031); the plan,
+       ``make spares-check-bad`` on a bad input, run 032); the plan,
        section "Spare cells: the production base (release 2.1)"
    * - S3
      - The ``in_*`` pins lie over the hub's north pin channel, and the
@@ -299,7 +299,7 @@ the same way. Its rows are numbered S1 onward.
      - serious
      - Every hub pin channel is a cluster area of its own, with a cluster
        in its north half.
-     - the spare check's reach of the input stage's cells (run 031)
+     - the spare check's reach of the input stage's cells (run 032)
    * - S4
      - A fix flop for the AHB slave on a ``clk`` leaf makes an
        unsynchronized crossing and lands in a ``clk`` chain. A new scan
@@ -310,5 +310,5 @@ the same way. Its rows are numbered S1 onward.
        into chain 7. Every cluster holds a delay cell. A fix that needs an
        asynchronous reset is an all-layer ECO.
      - the floorplan check's chain-domain item on the base
-       (``make spares-check-floorplan``, run 031); the plan's list of what
+       (``make spares-check-floorplan``, run 032); the plan's list of what
        a metal-only fix can and cannot do
