@@ -26,10 +26,16 @@ if {[info exists ::env(HIGHLIGHT)]} {
         }
         if {!$keep} { odb::dbInst_destroy $inst }
     }
+    # HIGHLIGHT_WIRES = 0 leaves the cells alone, without their wires.
+    set keep_wires [expr {![info exists ::env(HIGHLIGHT_WIRES)] || $::env(HIGHLIGHT_WIRES)}]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
+        if {!$keep_wires} {
+            odb::dbWire_destroy $wire
+            continue
+        }
         set kept 0
         foreach pin [$net getITerms] {
             if {[[[$pin getInst] getMaster] getType] ne "BLOCK"} { set kept 1 }

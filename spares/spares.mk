@@ -356,7 +356,7 @@ spares-stall-run: $(S_SRC)/applied
 	  BENCH_FILES="$(S_SRC)/tb/cancan_sde_model.sv $(S_SRC)/tb/cancan_sde_tb.sv"
 
 # Pictures of the base: the routed layout, and the macros with the spare
-# clusters alone
+# clusters alone, without wires
 s_picture = DEF_FILE=$< LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(LEFS)" IMAGE_FILE=$@ $(1) \
   QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
 
@@ -364,7 +364,7 @@ runs/cancan_sde_1200_spares_routed.png: $(S_RESULTS)/6_final.def scripts/picture
 	$(call s_picture)
 
 runs/cancan_sde_1200_spares_clusters.png: $(S_RESULTS)/6_final.def scripts/picture.tcl
-	$(call s_picture,HIGHLIGHT="spare_*")
+	$(call s_picture,HIGHLIGHT="spare_*" HIGHLIGHT_WIRES=0)
 
 ifndef LAYOUT_AS_BUILT
 $(S_RESULTS)/6_final.def: $(S_RESULTS)/6_final.odb
