@@ -91,10 +91,11 @@ foreach net [signal_nets $block] {
 }
 
 # Repair on the extracted wires
-# The 2 ps of setup margin covers the new wires of the changed nets, which
-# the repair can only estimate.
+# Setup is kept 20 ps in hand. With release 1.0's 2 ps, the hold repair to
+# 10 ps put two more hold buffers on the input stage's port paths and took
+# sign-off's setup from +20.4 to +10.2 ps (run 032).
 global_route -start_incremental
-repair_timing -setup_margin 2 -hold_margin $hold_margin -repair_tns 100
+repair_timing -setup_margin 20 -hold_margin $hold_margin -repair_tns 100
 
 # Hold repair can leave a few endpoints short (RSZ-0064). A delay cell in
 # front of each load mends them. insert_buffer crashes unless it is given
