@@ -7,7 +7,8 @@ spare clusters inserted before detailed placement (``spares/insert.tcl``)
 and the base's routed ECO stage (``spares/eco.tcl``). Each build from the
 floorplan to GDS takes about four minutes at seven threads. Three builds
 were needed before the spare check passed on the placed and on the routed
-base.
+base, and a fourth ECO setting gave back the setup that the hold repair had
+taken.
 
 Build a: cover of the logic cells
 ---------------------------------
@@ -57,8 +58,8 @@ passed; the routed base missed by 0.04 um on one register:
     reach: g_lane[0].u_lane.u_llr.shift_copy[1] in hub_band at (154.6, 5.0)
            has its nearest and spare spare_c75_and0 15.0 um away, reach 15.0 um
 
-Build c: the base
------------------
+Build c: clusters that pass the check
+-------------------------------------
 
 With a cell margin of 1.5 um the cover takes 87 clusters and the logic
 share adds one, 88 in all, 1,496 spare cells. The placed share reached
@@ -115,6 +116,50 @@ The routed ECO stage, with the view and margin of run 031, found hold at
      - 8,712 flops
      - 8,888 flops, chain 7 87 (was 83)
 
+Build d: setup kept in hand during the hold repair
+---------------------------------------------------
+
+Sign-off on build c read setup +10.2 ps at SS, against release 2.0's
++29.3 ps, on the input port paths into the input stage:
+
+.. code-block:: text
+
+    0.0102 in_tuser[0] -> u_input.data_q[0][3]
+    0.0127 in_tuser[0] -> u_input.data_q[0][45]
+    0.0129 in_tuser[0] -> u_input.ready_q
+    ...
+    1.0589 v hold5754/Y (BUFx4_ASAP7_75t_R)
+    1.0888 v hold6556/Y (BUFx2_ASAP7_75t_R)
+    1.1169 v hold6754/Y (BUFx2_ASAP7_75t_R)
+
+Three hold buffers in front of the register's D took 100 ps at SS; the last
+two came from the routed ECO stage, which repaired hold to 10 ps while
+keeping only release 1.0's 2 ps of setup in hand. With 20 ps kept in hand
+(``spares/eco.tcl``, build d, the ECO alone run again on build c's routed
+database), the stage ends at setup +16.4 ps and hold +12.4 ps in its own
+view, with 768 nets rerouted and 314 cells added, and sign-off reads:
+
+.. list-table:: sign-off timing, func mode
+   :header-rows: 1
+
+   * - build
+     - setup at SS
+     - hold at FF
+   * - release 2.0 (run 029)
+     - +29.3 ps
+     - +5.0 ps
+   * - a, first base, ECO clean
+     - +31.7 ps
+     - +10.0 ps
+   * - c, hold repaired to 10 ps, 2 ps of setup in hand
+     - +10.2 ps
+     - +11.9 ps
+   * - d, hold repaired to 10 ps, 20 ps of setup in hand
+     - +20.4 ps
+     - +11.9 ps
+
+Build d is the base; its full sign-off is run 034.
+
 Every own check of the grade passed on build c: floorplan check and its
 bad input, stall and broadcast slack and the multicycle bad input, skew,
 timing by mode and corner, SLVT share and its bad input, the views with
@@ -124,4 +169,5 @@ all eight chains (8,888 flops, 0 mismatches), the four-state check, the
 sustained stall run (28,672 cells, none lost) and equivalence of the
 netlists after detailed placement and after routing with the grade's RTL.
 A second build of c from the same commit gave the same final DEF and
-netlist. Sign-off figures of the base are those of run 034.
+netlist. Build d differs from c only after the ECO stage; its own checks ran
+again in run 034.
