@@ -1,9 +1,11 @@
 033: metal-only rehearsal on a copy of the base
 ===============================================
 
-This run shows on a scratch copy of the routed base (build c of run 032)
-that a fix through spares can be made in the wires and vias alone and keep
-the function. The copy is not released. ``make spares-rehearsal`` runs
+This run shows on a scratch copy of the routed base that a fix through
+spares can be made in the wires and vias alone and keep the function. It
+ran first on build c of run 032 and again on the base of record (build d,
+the layout of run 034), with the same pick, cost and verdicts; the figures
+below are build d's. The copy is not released. ``make spares-rehearsal`` runs
 ``spares/rehearsal.tcl`` on the base's final database and writes the result
 as a flow variant of its own under ``build/g1200s/rehearsal``, then
 ``make spares-rehearsal-signoff`` runs sign-off's ``frozen``, ``equiv`` and
@@ -26,8 +28,8 @@ the fill stays. The four touched nets are routed again alone.
     REHEARSAL pick: cluster spare_c23, net _42480_ (driver _72570_/Y), load _72572_/A3, 1721.9 ps setup slack at SS
     REHEARSAL reach: driver 10.7 um, load 11.2 um from the cluster
     REHEARSAL routing: 4 touched nets (_42480_, eco_rehearsal_mid, eco_rehearsal_out, spare_c23_tie),
-              0 other nets rewired by the router, 0 unrouted, 0 router violations, 3.4 s
-    REHEARSAL cells: 123751 in the block, 0 added, removed, moved or resized
+              0 other nets rewired by the router, 0 unrouted, 0 router violations, 6.1 s
+    REHEARSAL cells: 123745 in the block, 0 added, removed, moved or resized
 
 The path is the AHB slave's read data bit 9 on ``hclk``, from its own
 output back to its D.
@@ -54,8 +56,8 @@ Cost
      -
      - 15.2 ps, 14.5 ps
    * - worst setup and hold of the design
-     - +8.7 ps, +12.4 ps
-     - +8.7 ps, +12.4 ps
+     - +20.8 ps, +12.4 ps
+     - +20.8 ps, +12.4 ps
 
 The pair cost 49.7 ps, 20.9 ps of it on the original driver, a weak
 INVxp67 whose net doubled in capacitance. The plan's table assumes a driver
@@ -67,9 +69,9 @@ Sign-off on the copy
 
 .. code-block:: text
 
-    PASS  equiv        6 of 6 items passed, 145 s
-    PASS  frozen       3 of 3 items passed, 166 s
-    PASS  rtl          6 of 6 items passed
+    PASS  equiv        6 of 6 items passed, 203 s
+    PASS  frozen       3 of 3 items passed, 235 s
+    PASS  rtl          6 of 6 items passed, 342 s
 
 ``frozen`` counts 4 nets rerouted and no cell added, removed, resized or
 moved, fill included, with pins and outline unchanged: the change is

@@ -31,6 +31,22 @@ cancan_sde_1200,setup_slack_ns,0.02928
 cancan_sde_1200,synth_cells,38950
 cancan_sde_1200,timed_endpoints,38906
 cancan_sde_1200,wire_length_um,352729
+cancan_sde_1200_spares,bench_latency_cycles,15
+cancan_sde_1200_spares,bench_ready_low_pct,58.6
+cancan_sde_1200_spares,bench_throughput_gcells,3.5997
+cancan_sde_1200_spares,cell_area_um2,6750.09
+cancan_sde_1200_spares,core_area_um2,31720.6
+cancan_sde_1200_spares,die_area_um2,32757.5
+cancan_sde_1200_spares,excepted_endpoints,2888
+cancan_sde_1200_spares,exceptions,11
+cancan_sde_1200_spares,hold_slack_ns,0.011898
+cancan_sde_1200_spares,max_delays_ns,7.833
+cancan_sde_1200_spares,period_ns,0.833
+cancan_sde_1200_spares,power_mw,47.6534
+cancan_sde_1200_spares,setup_slack_ns,0.020436
+cancan_sde_1200_spares,synth_cells,38950
+cancan_sde_1200_spares,timed_endpoints,39258
+cancan_sde_1200_spares,wire_length_um,357802
 cancan_sde_eco1,bench_latency_cycles,15
 cancan_sde_eco1,bench_ready_low_pct,58.6
 cancan_sde_eco1,bench_throughput_gcells,3.1865

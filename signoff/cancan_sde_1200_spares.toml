@@ -104,7 +104,7 @@ needs = ["build/g1200s/flow/results/asap7/cancan_sde/g1200s/6_final.v"]
 [[fault]]
 name = "skid_without_reset"
 patch = "tests/cases/skid_fill_no_reset.patch"
-build = "make spares-sources"
+build = "make grade-sources"
 command = "make spares-xcheck-rtl LAYOUT_AS_BUILT=1"
 says = "out_tvalid unknown"
 
@@ -139,7 +139,7 @@ needs = ["build/g1200s/views/cancan_sde.lef", "build/flow/views/cancan_sde.lef"]
 [[fault]]
 name = "skid_drops_cell_under_stall"
 patch = "tests/cases/skid_drop_on_drain.patch"
-build = "make spares-sources"
+build = "make grade-sources"
 fails = "bench"
 
 [[fault]]
