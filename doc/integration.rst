@@ -605,6 +605,61 @@ strap pair rises in proportion, about 12% over release 1.x's.
 Latency stays at 15 cycles, and the workload gives 3.5997 Gcell/s at
 833 ps (run 029).
 
+Release 2.1
+-----------
+
+Release 2.1 is the production base of the 1.2 GHz grade: release 2.0's
+function and constraints, laid out again with 88 clusters of spare cells
+(1,496 cells) among the logic. For the top it is a drop-in for release 2.0,
+and it is the database that a later metal-only fix starts from. Figures in
+this section come from the base as run 034 signed it off.
+
+Pins, outline, supply straps, port budgets and firmware are release 2.0's,
+and so release 1.0's: the abstract's 231 pins, signal and supply, equal
+release 1.0's in order, direction, layer and shape (``make
+spares-lef-pins``), and the tables of the sections Outline, Pins and Supply
+pins above hold as they stand. The views come from ``make spares-views``
+into ``build/g1200s/views`` with the same file names, and pass ``make
+spares-views-check`` and ``make spares-lef-check``. The SDC and Liberty
+views of the base are written with the extraction read ahead of the
+constraints, so that the register the port budgets count from is picked
+with the wires in (run 031); the models are otherwise written as release
+2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - setup and hold of the block at SS and FF (sign-off)
+     - +29.3 ps, +5.0 ps
+     - +20.4 ps, +11.9 ps
+   * - ``clk`` skew at SS, late and early; at FF
+     - 72.3, 56.4 ps; 39.4 ps
+     - 74.5, 59.9 ps; 45.8 ps
+   * - power on the workload, TT, each SRAM at 2.3 mW
+     - 47.5 mW
+     - 47.7 mW (clock tree 3.5 mW)
+   * - leakage at TT
+     - 1.2 mW
+     - 1.2 mW (1.185 mW)
+   * - static drop, VDD and VSS
+     - 0.671%, 0.816%
+     - 0.647%, 0.799% (5.59 mV)
+
+The spares add 1,496 cells and 176 clock sinks. Their inputs are tied, so
+they draw no dynamic power until a fix uses them, and their leakage at TT is
+within the rounding of release 2.0's 1.2 mW. The clock tree takes 3.5 mW
+against 3.6 mW, since the base's tree came out differently.
+
+A metal-only fix on this base keeps every cell and filler where the base
+has them, the pins, the outline and the straps, so the top's floorplan,
+grid and wiring stay valid. It changes the block's netlist and wires, and so
+the hand-off views, which are written again from the fixed database and
+checked as above. What such a fix can and cannot do, and the slack it needs,
+is in the plan (section Spare cells).
+
 Not checked, and estimates
 --------------------------
 
