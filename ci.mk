@@ -158,6 +158,12 @@ signoff-checks-spares: spares-final spares-views views
 	  spares-equivalence spares-equivalence-final
 	$(MAKE) --no-print-directory spares-hold-buffers
 
+# The four groups of checks are recursive makes that share release 1.0's
+# and the grade's stages, so two of them side by side would build the same
+# files at once (make -j 2 signoff failed so, on a missing 1_synth.odb):
+# they run one after the other, each with the job slots it is given.
+.NOTPARALLEL: signoff
+
 # The four runs go side by side, in about 10 GB each.
 .PHONY: signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares
 signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares

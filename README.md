@@ -105,7 +105,7 @@ which is the project's sign-off.
 | `make spares-slack-classes` | the base's endpoints by setup slack class at SS, by area |
 | `make spares-rehearsal`, `make spares-rehearsal-signoff` | the metal-only rehearsal on a scratch copy of the routed base, and sign-off's `frozen`, `equiv` and `rtl` checks on it |
 | `make spares-views` and the other `spares-` targets | the base's views and every own check of the grade, run on the base |
-| `make signoff` | every stage to GDS and views for release 1.0, ECO 1 on its database, the 1.2 GHz grade and its production base, the own checks of what sign-off does not measure with their bad inputs (release 1.0's and release 2.0's final DEF and netlist against their release builds' hashes among them), then the whole sign-off of all four configurations side by side (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`, `signoff/cancan_sde_1200_spares.toml`); `SIGNOFF_ARGS`, `SIGNOFF_ECO1_ARGS`, `SIGNOFF_1200_ARGS` and `SIGNOFF_SPARES_ARGS` (`--record`, `--release`) are passed on |
+| `make signoff` | every stage to GDS and views for release 1.0, ECO 1 on its database, the 1.2 GHz grade and its production base, the own checks of what sign-off does not measure with their bad inputs (release 1.0's and release 2.0's final DEF and netlist against their release builds' hashes among them), then the whole sign-off of all four configurations side by side (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`, `signoff/cancan_sde_1200_spares.toml`); `SIGNOFF_ARGS`, `SIGNOFF_ECO1_ARGS`, `SIGNOFF_1200_ARGS` and `SIGNOFF_SPARES_ARGS` (`--record`, `--release`) are passed on. The four groups of own checks run one after the other even under `make -j`, since they share stages; the four sign-off runs go side by side |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
 inputs changes. With `LAYOUT_AS_BUILT=1` no stage has a rule, so a check
