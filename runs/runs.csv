@@ -43,3 +43,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 033-metal-only-rehearsal,rehearsal copy of the base (frozen/equiv/rtl only),,,,,0,18296,45140
 034-signoff-base,signoff base (faults entries failed),20.4,0,11.9,16,0,18296,45139
 035-release-2.1,signoff base release,20.4,0,11.9,16,0,18296,45139
+036-signoff-all-four,signoff all four (release 1.0 rerun alone after an out-of-memory kill),20.4,0,11.9,16,0,18296,45139

@@ -34,7 +34,11 @@ all four, and gave SIGNOFF PASS for `signoff/cancan_sde.toml`,
 record checks passing unchanged). The base's run recorded its figures in
 `runs/signoff.csv` and failed only `faults`, on two fault entries that named
 a missing make target; with them fixed, the base's release run on the same
-build, run 035, gave SIGNOFF PASS with nothing open. Releases 1.0, 1.1 and 2.0 were signed off in runs 022 to 030.
+build, run 035, gave SIGNOFF PASS with nothing open. Run 036, `make signoff` from a clean checkout of
+5fe5b85, gave SIGNOFF PASS for all four configurations with every record
+check passing, release 1.0's after a rerun alone (its routing check's
+router was killed for memory while the four runs overlapped). Releases 1.0,
+1.1 and 2.0 were signed off in runs 022 to 030.
 Figures that depend on the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -418,6 +422,10 @@ Open in release 2.1, beside the earlier releases' items:
   because spare flops are left free for the tree builder.
 - The base's layout repeats exactly only at the pinned seven threads, as
   release 2.0's.
+- Four sign-off runs side by side at three threads each can exceed the
+  machine's 47 GB when their routing checks overlap: release 1.0's ended in
+  an error so in run 036 and passed when run again alone
+  (`make signoff-run`). Run 034 passed at four side by side.
 
 ## RTL freeze
 
