@@ -1,8 +1,8 @@
-036: make signoff with all four configurations at 1e26451
-=========================================================
+036: make signoff with all four configurations
+=============================================
 
 ``make signoff`` ran in a fresh clone of 5fe5b85 with an empty build folder
-and an empty HOME. 1e26451 differs from it only in ``ci.mk`` (the groups of
+and an empty HOME. HEAD (1e26451) differs from it only in ``ci.mk`` (the groups of
 own checks serialized under ``make -j``) and the README, neither an input of
 any stage. It rebuilt release 1.0 to GDS and views, made ECO 1 on its
 database, built the grade and the production base from synthesis to GDS and
