@@ -331,5 +331,6 @@ equivalence-final: $(RESULTS)/6_final.odb
 include eco/eco1.mk
 include grade/grade.mk
 include spares/spares.mk
+include eco/eco2.mk
 include ci.mk
 include tools/sim.mk
