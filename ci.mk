@@ -4,24 +4,26 @@ SIGNOFF_CONFIG := signoff/cancan_sde.toml
 SIGNOFF_ECO1_CONFIG := signoff/cancan_sde_eco1.toml
 SIGNOFF_1200_CONFIG := signoff/cancan_sde_1200.toml
 SIGNOFF_SPARES_CONFIG := signoff/cancan_sde_1200_spares.toml
-SIGNOFF_CORES ?= 3
+SIGNOFF_ECO2_CONFIG := signoff/cancan_sde_1200_eco2.toml
+SIGNOFF_CORES ?= 5
+SIGNOFF_SIDE_BY_SIDE ?= 3
 CI_CORES ?= 7
 
 .PHONY: test test-bench test-bench-eco1 test-flow test-early test-bench-grade test-flow-grade test-early-grade
-.PHONY: test-bench-spares test-flow-spares test-early-spares
+.PHONY: test-bench-spares test-flow-spares test-early-spares test-bench-eco2
 
-# The design in development is the production base of the 1.2 GHz grade.
-# Its bench, with the mutants and coverage, and its flow run side by side,
-# each a make of its own with its log in build/. A parallel make would run
-# the flow's stages side by side too. Releases 1.0, 1.1 and 2.0 are guarded
-# by their record checks in make signoff; their parts below can still be run
-# alone.
-TEST_PARTS := test-bench-spares test-flow-spares
+# The design in development is ECO 2 on the production base of the 1.2 GHz
+# grade. The ECO's patched bench with its mutants and coverage, the base's
+# bench and the base's flow run side by side, each a make of its own with
+# its log in build/. A parallel make would run the flow's stages side by
+# side too. Releases 1.0, 1.1 and 2.0 are guarded by their record checks in
+# make signoff; their parts below can still be run alone.
+TEST_PARTS := test-bench-eco2 test-bench-spares test-flow-spares
 
 # Both parts read the patched sources, so they are made first, once.
 test:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory grade-sources eco1-sources > build/test-sources.log 2>&1 || { cat build/test-sources.log; exit 1; }
+	@$(MAKE) --no-print-directory grade-sources eco1-sources eco2-sources > build/test-sources.log 2>&1 || { cat build/test-sources.log; exit 1; }
 	@for part in $(TEST_PARTS); do \
 	  ( $(MAKE) --no-print-directory $$part > build/$$part.log 2>&1; echo $$? > build/$$part.status ) & \
 	done; wait
@@ -73,6 +75,13 @@ test-bench-spares: grade-sources eco1-sources
 	signoff run $(SIGNOFF_SPARES_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_spares
 	$(MAKE) --no-print-directory eco1-mutants eco1-mutants-bad
 
+# Bench, coverage and mutants of ECO 2 on its patched sources, and the own
+# mutants of the discard flag, which must all be killed while an equivalent
+# change survives
+test-bench-eco2: eco2-sources
+	signoff run $(SIGNOFF_ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_eco2
+	$(MAKE) --no-print-directory eco2-mutants eco2-mutants-bad
+
 # The base's flow through placement with the spares in, the spare check
 # with its bad inputs, equivalence of the netlist with the spares, the
 # floorplan and stall checks with their bad inputs, and the early check
@@ -86,17 +95,19 @@ test-early-spares: $(S_RESULTS)/3_place.def
 
 # Sign-off: every stage from a clean checkout to GDS and views, release
 # 1.0's, then ECO 1's on its database, the 1.2 GHz grade's and its
-# production base's, the own checks of what the sign-off command does not
-# measure with their bad inputs, and the command on all four
-# configurations. SIGNOFF_ARGS passes --record or --release to release 1.0's
-# run, SIGNOFF_ECO1_ARGS to the ECO's, SIGNOFF_1200_ARGS to the grade's and
-# SIGNOFF_SPARES_ARGS to the base's.
-.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares release-1.0-unchanged release-1.0-unchanged-bad
-.PHONY: release-2.0-unchanged release-2.0-unchanged-bad
+# production base's, ECO 2's on the base's database, the own checks of what
+# the sign-off command does not measure with their bad inputs, and the
+# command on all five configurations. SIGNOFF_ARGS passes --record or
+# --release to release 1.0's run, SIGNOFF_ECO1_ARGS to ECO 1's,
+# SIGNOFF_1200_ARGS to the grade's, SIGNOFF_SPARES_ARGS to the base's and
+# SIGNOFF_ECO2_ARGS to ECO 2's.
+.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares signoff-checks-eco2 release-1.0-unchanged release-1.0-unchanged-bad
+.PHONY: release-2.0-unchanged release-2.0-unchanged-bad release-2.1-unchanged release-2.1-unchanged-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO1_ARGS ?=
 SIGNOFF_1200_ARGS ?=
 SIGNOFF_SPARES_ARGS ?=
+SIGNOFF_ECO2_ARGS ?=
 
 signoff-checks: final views
 	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew views-check lef-check xcheck scan-shift \
@@ -150,6 +161,23 @@ release-2.0-unchanged-bad: $(G_RESULTS)/6_final.def $(G_RESULTS)/6_final.v
 	@grep -q "6_final.def: FAILED" $(RELEASE_2_0_BAD)/check.log && grep -q "6_final.v: OK" $(RELEASE_2_0_BAD)/check.log
 	@echo "release-2.0-unchanged-bad: the check fails on the changed DEF alone, as it must"
 
+# Release 2.1 rebuilt unchanged, in the same way: its final DEF and netlist
+# equal the build of runs 034 to 036, whose hashes are kept in eco/. ECO 2
+# starts from this database.
+RELEASE_2_1_BAD := $(S_DIR)/release_bad
+release-2.1-unchanged: $(S_RESULTS)/6_final.def $(S_RESULTS)/6_final.v
+	sha256sum -c eco/release_2_1_final.sha256
+
+release-2.1-unchanged-bad: $(S_RESULTS)/6_final.def $(S_RESULTS)/6_final.v
+	@rm -rf $(RELEASE_2_1_BAD)
+	@mkdir -p $(RELEASE_2_1_BAD)/build/g1200s/flow/results/asap7/cancan_sde/g1200s
+	@sed '0,/^DESIGN cancan_sde ;/s//DESIGN cancan_sdf ;/' $(S_RESULTS)/6_final.def > $(RELEASE_2_1_BAD)/build/g1200s/flow/results/asap7/cancan_sde/g1200s/6_final.def
+	@cp $(S_RESULTS)/6_final.v $(RELEASE_2_1_BAD)/build/g1200s/flow/results/asap7/cancan_sde/g1200s/6_final.v
+	@! (cd $(RELEASE_2_1_BAD) && sha256sum -c $(CURDIR)/eco/release_2_1_final.sha256) > $(RELEASE_2_1_BAD)/check.log 2>&1
+	@cat $(RELEASE_2_1_BAD)/check.log
+	@grep -q "6_final.def: FAILED" $(RELEASE_2_1_BAD)/check.log && grep -q "6_final.v: OK" $(RELEASE_2_1_BAD)/check.log
+	@echo "release-2.1-unchanged-bad: the check fails on the changed DEF alone, as it must"
+
 signoff-checks-spares: spares-final spares-views views
 	$(MAKE) --no-print-directory spares-check-placed spares-check-routed spares-check-bad \
 	  spares-check-floorplan spares-check-floorplan-bad spares-stall-slack spares-stall-slack-bad \
@@ -158,16 +186,28 @@ signoff-checks-spares: spares-final spares-views views
 	  spares-equivalence spares-equivalence-final
 	$(MAKE) --no-print-directory spares-hold-buffers
 
-# The four groups of checks are recursive makes that share release 1.0's
-# and the grade's stages, so two of them side by side would build the same
+# ECO 2 starts from release 2.1's final database, which must equal the
+# release build before the ECO runs on it.
+signoff-checks-eco2: spares-final spares-views
+	$(MAKE) --no-print-directory release-2.1-unchanged release-2.1-unchanged-bad
+	$(MAKE) --no-print-directory eco2-final eco2-views
+	$(MAKE) --no-print-directory eco2-own-checks
+
+# The five groups of checks are recursive makes that share release 1.0's,
+# the grade's and the base's stages, so two of them side by side would build the same
 # files at once (make -j 2 signoff failed so, on a missing 1_synth.odb):
 # they run one after the other, each with the job slots it is given.
 .NOTPARALLEL: signoff
 
-# The four runs go side by side, in about 10 GB each.
-.PHONY: signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares
-signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares
-	$(MAKE) --no-print-directory -j 4 signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares
+# The five runs take about 10 GB each, with peaks in their routing checks,
+# and four side by side once lost a routing check to the machine's 47 GB.
+# They go three at a time, each with five threads, a run starting when one
+# ends; the memory in use is sampled throughout, and its peak reported.
+.PHONY: signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares signoff-run-eco2 signoff-runs
+signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares signoff-checks-eco2
+	@scripts/memory_peak.sh build/signoff_memory.log $(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) signoff-runs
+
+signoff-runs: signoff-run-eco2 signoff-run-spares signoff-run-1200 signoff-run-eco1 signoff-run
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
@@ -184,3 +224,7 @@ signoff-run-1200:
 signoff-run-spares:
 	signoff run $(SIGNOFF_SPARES_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_spares $(SIGNOFF_SPARES_ARGS) > build/signoff_spares.log 2>&1; \
 	  status=$$?; tail -40 build/signoff_spares.log; exit $$status
+
+signoff-run-eco2:
+	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_eco2 $(SIGNOFF_ECO2_ARGS) > build/signoff_eco2.log 2>&1; \
+	  status=$$?; tail -40 build/signoff_eco2.log; exit $$status
