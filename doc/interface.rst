@@ -345,7 +345,7 @@ Malformed input
      - ``STATUS.err_first`` is set. The open run is closed with a flush pass as
        if its last segment had been flagged last. The new segment starts a run.
    * - beat without ``in_tuser[0]`` while no run is open
-     - discarded (see below)
+     - discarded (see below); from release 2.2 ``STATUS.err_drop`` is set
    * - flags change in mid-segment
      - bits 1 to 3 are ignored; ``in_tuser[0]`` is a framing error as above
 
@@ -355,7 +355,16 @@ reset of ``clk``'s domain and after a framing error, the engine discards beats
 until a beat arrives with ``in_tuser[0]`` set. ``in_tready`` is then 1 while
 enable is set and the input register has a free slot, so it can fall for a
 few cycles while a new run's first beats wait for a buffer. That beat is beat 0 of the first segment of a new run.
-Discarded beats set no error bit.
+
+Up to release 2.1 discarded beats set no error bit. From release 2.2,
+``STATUS.err_drop`` is set at every ``clk`` edge at which the input stage
+takes a beat and discards it, that is with ``in_tvalid`` and ``in_tready``
+high, no run open and ``in_tuser[0]`` low. The flag is set at that same edge,
+so a STATUS read whose access executes at the next edge or later returns it.
+Beats are discarded exactly as before. A kept beat, a cycle with
+``in_tready`` low and any cycle in reset set nothing. Firmware that waits
+for a run's LLRs can read the flag to tell beats that were lost from a flash
+side that sent nothing.
 
 Registers
 ---------
@@ -378,9 +387,10 @@ other size and a misaligned address get an ERROR response and change nothing.
        read 0. Reset value 0.
    * - 0x004
      - STATUS
-     - read, write 1 to clear bits 8 and 9
-     - [0] idle, [1] run open, [8] err_frame, [9] err_first; other bits
-       read 0
+     - read, write 1 to clear bits 8 to 10
+     - [0] idle, [1] run open, [8] err_frame, [9] err_first, [10] err_drop
+       (from release 2.2; 0 in earlier releases); other bits read 0. The
+       error bits are cleared by ``rst_n`` and kept through ``hresetn``.
    * - 0x008
      - LLRCFG (from release 1.1)
      - read, write when idle
@@ -463,8 +473,13 @@ Access outcomes
    * - write to CTRL while busy
      - always allowed; clearing enable takes effect as described under Runs and
        passes
-   * - write 1 to STATUS bit 8 or 9 in the cycle in which the engine sets it
+   * - write 1 to STATUS bit 8, 9 or (from release 2.2) 10 in the cycle in
+       which the engine sets it
      - the bit is set (the new error wins)
+   * - STATUS read while a beat is discarded (from release 2.2)
+     - The read word is loaded when the access executes and then held while
+       it crosses to ``hclk``. A discard at a later edge sets ``err_drop``
+       but does not change the word that this read returns.
    * - any access while ``clk``'s domain is in reset
      - ERROR, nothing changes
    * - access whose address phase is accepted while ``hclk``'s domain is still
@@ -496,10 +511,12 @@ Resets
    * - ``rst_n`` alone, from release 1.1
      - As above, and LLRCFG is cleared with CTRL. Software must write both
        again after a core reset, or the engine decodes at shift 0.
+   * - ``rst_n`` alone, from release 2.2
+     - As above, and ``err_drop`` is cleared with the other error bits.
    * - ``hresetn`` alone
      - Returns the AHB slave to idle. ``hreadyout`` is 1 and ``hresp`` 0 while
-       ``hresetn`` is low. Stream traffic goes on. CTRL and LLRCFG keep their
-       values.
+       ``hresetn`` is low. Stream traffic goes on. CTRL, LLRCFG and the
+       STATUS error bits, ``err_drop`` included, keep their values.
 
 No transfer completes from the edge at which a reset asserts until the logic
 behind the port has left reset. Each reset is released through a two-flop
