@@ -312,3 +312,81 @@ the same way. Its rows are numbered S1 onward.
      - the floorplan check's chain-domain item on the base
        (``make spares-check-floorplan``, run 032); the plan's list of what
        a metal-only fix can and cannot do
+
+Discard flag, ECO 2
+-------------------
+
+The plan of ECO 2 (the discard flag, release 2.2) was reviewed in the same
+way. Its rows are numbered D1 onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The first plan put the flag into the D of the read data register.
+       ``ack_rdata`` loads when an access executes and otherwise holds
+       while its data crosses to ``hclk``, for two to three ``hclk`` edges.
+       A STATUS read returns bit 10 = 0, a stray beat is discarded on a
+       later edge, and a term ORed after the hold select flips
+       ``ack_rdata[10]`` while the slave is about to capture it, at no
+       fixed phase to ``hclk``.
+     - serious
+     - The read term joins bit 10 of the STATUS read word ahead of the
+       register's load select. In the base the load select and the read
+       word are merged into the register's input gate, so the ECO gates
+       the term with the STATUS read strobe (an executing access to
+       STATUS) and joins it to the gate's load term, which is zero while
+       the register holds.
+     - sign-off ``equiv`` and ``rtl`` on the ECO netlist (runs 037 and
+       038); the bench test ``dropcross`` (a discard while a STATUS read
+       crosses returns the value at the read's load), with the mutant of
+       the term after the hold select killed
+   * - D2
+     - ``make signoff`` runs four sign-offs side by side at about 10 GB
+       each, and run 036 lost a routing check to memory on the 47 GB
+       machine. A fifth run of the base's size needs about 50 GB.
+     - serious
+     - ``make signoff`` runs the five sign-offs three at a time, each with
+       five threads, a run starting when one ends, under a sampler of the
+       memory in use that reports the peak.
+     - ``make signoff`` from a clean checkout, with the schedule, the peak
+       memory and the wall time in its record (run 038)
+   * - D3
+     - The spare ``SDFHx1`` has only QN, which drives the next flop's scan
+       input. Rewiring "Q" breaks the chain, and loading QN alone reads
+       the flag inverted.
+     - minor
+     - D is rewired and QN only gains a load. The flag is stored true and
+       read through a spare inverter, which the list of connections
+       counts.
+     - scan shift through every chain of the ECO netlist; the bench's
+       reads of the flag; equivalence of the ECO netlist with the patched
+       RTL (runs 037 and 038)
+   * - D4
+     - The first plan allowed a register map for equivalence, but sign-off
+       has no key that maps a register, and renaming the spare flop makes
+       ``base_layers`` count one cell removed and one added.
+     - minor
+     - No map. The spare flop keeps its name, and ``equiv`` and ``rtl``
+       match it to ``err_drop`` by function.
+     - sign-off ``frozen``, ``equiv`` and ``rtl`` on the ECO (runs 037 and
+       038)
+   * - D5
+     - A spare flop fed from the ``in_*`` ports becomes a register on a
+       port path, which sign-off's clock check holds within its window of
+       the mean clock arrival at every corner. Spare flops were hung on
+       leaves by proximity and the base's arrivals spread 74.5 ps at SS,
+       so a flop picked by reach alone can fall outside, and metal cannot
+       rebalance the tree.
+     - minor
+     - The flop is chosen from the base's clock arrivals at SS, TT and FF
+       (``make eco2-flop-arrivals``), inside 30 ps of the mean at every
+       corner, before the first ECO run.
+     - sign-off ``clocks`` on the ECO; the ECO record names the flop and
+       its arrivals (run 037)
