@@ -268,14 +268,19 @@ proc source_net {source} {
 # Paths through the taps, before the edit
 proc worst_through {pins delay corner} {
     set worst ""
+    set end ""
     foreach pin $pins {
         set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner]
         foreach path $paths {
             set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} { set worst $slack }
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+                set end [get_full_name [get_property $path endpoint]]
+            }
         }
     }
-    return $worst
+    if {$worst eq ""} { return {none none} }
+    list [format %.1f $worst] $end
 }
 
 set tapped [dict create]
@@ -434,20 +439,26 @@ incr cell_changes [expr {[dict size $cells_before] - [dict size $cells_after]}]
 say "cells: [dict size $cells_after] in the block, $cell_changes added, removed, moved or resized"
 
 # Spares used, with their distance from the cells they connect
+# A pin's distance is to the nearest other cell on its net, where the new
+# leg meets the net.
 set handle [open [file join $reports eco2_spares.txt] w]
-puts $handle "# label spare master farthest_connected_um"
+puts $handle "# label spare master pin:net:nearest_cell_um..."
 dict for {label inst} $cell_of {
-    set far 0.0
+    set legs {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match spare_*_tie [$net getName]]} continue
+        set near ""
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} continue
-            set far [expr {max($far, [distance_um [centre $inst] [centre [$other getInst]]])}]
+            set gap [distance_um [centre $inst] [centre [$other getInst]]]
+            if {$near eq "" || $gap < $near} { set near $gap }
         }
+        if {$near eq ""} { set near 0.0 }
+        lappend legs [format "%s:%s:%.1f" [[$iterm getMTerm] getName] [$net getName] $near]
     }
-    puts $handle [format "%-12s %-18s %-22s %6.1f" $label [$inst getName] [[$inst getMaster] getName] $far]
-    say [format "spare: %s is %s (%s), farthest connected cell %.1f um" $label [$inst getName] [[$inst getMaster] getName] $far]
+    puts $handle [format "%-12s %-18s %-22s %s" $label [$inst getName] [[$inst getMaster] getName] [join $legs " "]]
+    say [format "spare: %s is %s (%s), %s" $label [$inst getName] [[$inst getMaster] getName] [join $legs " "]]
 }
 close $handle
 
@@ -460,13 +471,13 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 
 set handle [open [file join $reports eco2_taps.txt] w]
-puts $handle "# net setup_SS_before setup_SS_after hold_FF_before hold_FF_after (ps)"
+puts $handle "# net, worst setup at SS before and after, worst hold at FF before and after (ps, endpoint)"
 dict for {name net} $tapped {
     set pins [tap_pins $net]
     lassign [dict get $before $name] setup_before hold_before
     set setup_after [worst_through $pins max slow]
     set hold_after [worst_through $pins min fast]
-    set line [format "%-16s %8s %8s %8s %8s" $name $setup_before $setup_after $hold_before $hold_after]
+    set line [format "%-10s setup %s -> %s, hold %s -> %s" $name $setup_before $setup_after $hold_before $hold_after]
     puts $handle $line
     say "tap: $line"
 }
@@ -479,7 +490,7 @@ report_checks -through [lindex $new_ends 1] -path_delay max -corner slow -fields
 report_checks -through [lindex $new_ends 1] -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> [file join $reports eco2_paths.txt]
 set flag_setup [worst_through [list [lindex $new_ends 0]] max slow]
 set flag_hold [worst_through [list [lindex $new_ends 0]] min fast]
-say [format "flag flop D: setup %s ps at SS, hold %s ps at FF" $flag_setup $flag_hold]
+say "flag flop D: setup [lindex $flag_setup 0] ps at SS, hold [lindex $flag_hold 0] ps at FF"
 
 set worst_after [list [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 say [format "design: setup %.1f -> %.1f ps at SS, hold %.1f -> %.1f ps at FF" \
