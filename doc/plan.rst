@@ -834,12 +834,12 @@ Setup slack on the base
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The table counts the base's timing endpoints by their worst setup slack at
-SS in the func mode (``make spares-slack-classes``, run 032). An endpoint
+SS in the func mode (``make spares-slack-classes``). It is taken on the
+base of record, build d of run 032, whose final DEF and netlist run 037
+rebuilt with equal hashes, in the router's timer with the SS libraries
+alone and the flow's extracted wires of the final database. An endpoint
 counts in the area that holds its cell, and an SRAM or line-buffer pin in
-the channel it faces. The figures are the router's timing on the flow's
-extracted wires, which reads the worst endpoint about 20 ps lower than
-sign-off does (release 2.0: +21.4 ps against +29.3 ps), so the classes
-lean to the safe side.
+the channel it faces.
 
 .. list-table::
    :header-rows: 1
@@ -859,10 +859,10 @@ lean to the safe side.
      - 5
      - 6
    * - hub, first pin channel
-     - 16
-     - 53
+     - 9
+     - 61
      - 95
-     - 188
+     - 187
      - 592
      - 0
    * - hub, second pin channel
@@ -873,10 +873,10 @@ lean to the safe side.
      - 169
      - 0
    * - hub, band
-     - 2
-     - 29
-     - 27
-     - 277
+     - 1
+     - 16
+     - 40
+     - 278
      - 3,082
      - 0
    * - lane 0, pin channel
@@ -901,9 +901,9 @@ lean to the safe side.
      - 1,822
      - 0
    * - lane 1, band
-     - 24
-     - 24
-     - 77
+     - 1
+     - 42
+     - 82
      - 742
      - 2,301
      - 0
@@ -929,22 +929,286 @@ lean to the safe side.
      - 34
      - 0
    * - all 19,697
-     - 42
-     - 112
-     - 523
+     - 11
+     - 125
+     - 541
      - 3,823
      - 15,183
      - 14
 
-The worst endpoint in this view is ``u_input.data_q[0][3]`` at +10.3 ps.
-The 42 endpoints under 30 ps, in the input stage of the hub's first
+The worst endpoint in this view is ``u_input.ready_q`` at +22.4 ps, while
+sign-off reads +20.4 ps at SS and the base's ECO stage read +16.4 ps on its
+own extraction of the routed database before fill. The table that run 032
+first put here came from build c, whose worst endpoint
+(``u_input.data_q[0][3]``) read +10.3 ps in this view. Build d ran the ECO
+stage again on build c's routed database with 20 ps of setup kept in hand
+during the hold repair, which took that path back.
+The 11 endpoints under 30 ps, in the input stage of the hub's first
 channel, the skid entries along the south edge of the hub's band and
-lane 1's band, cannot take a metal-only fix. The 112 between 30 and 50 ps
+lane 1's band, cannot take a metal-only fix. The 125 between 30 and 50 ps
 can, through a spare within 15 um and behind a driver as strong as the
 spare. Every other endpoint has 50 ps or more. The view leaves 14 pins
 untimed, the eight scan-out gates and six pins in the lane 0 and lane 2
 bands. Sign-off's constraint check, which judges every endpoint in each
 mode, passes on the base (run 034).
+
+ECO 2: the discard flag (release 2.2)
+-------------------------------------
+
+Release 2.2 adds the sticky flag ``STATUS.err_drop`` (bit 10, see the
+interface document) as a metal-only ECO on release 2.1's routed database.
+The grade is built on the base, whose masks below the wiring are fixed, so
+the fix takes nine spare gates and one spare flop of the base and changes
+only wires and vias. Every cell, filler and pin stays where the base has
+it, and every cell keeps its name, so sign-off's frozen check finds no cell
+added, removed, resized or moved.
+
+The RTL change is a patch on release 1.1's RTL (``eco/discard_flag_rtl.patch``).
+The input stage gives ``err_drop_set = accept & ~keep``, where
+``keep = open_q | in_tuser[0]``. The host's registers gain
+``err_drop <= err_drop_set | (err_drop & ~(status_write & wdata[10]))``,
+reset by ``core_rst`` with the other error bits, and the STATUS read word
+gains bit 10. The flag is set at the discarding edge itself, with no extra
+register stage.
+
+Logic from the synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL (``make eco2-synth``) gives the flag's input
+as one gate,
+
+``err_drop.D = (err_drop & not_rst & clear_n) | (accept & ~open_q & ~in_tuser[0])``,
+
+with ``clear_n = ~wdata[10] | ~status_select | ~(exec & write)``. The base
+already forms each of these terms for ``err_first`` and ``err_frame``, from
+which the ECO takes them:
+
+- ``accept`` is ``net4043`` (a delay buffer behind the AND of ``in_tvalid``
+  and ``in_tready``), and ``~push`` is ``_12337_``, where
+  ``push = accept & keep``. Since ``accept & ~push`` equals
+  ``accept & ~keep``, the set term needs one NAND2.
+- ``not_rst`` is ``net1899``, the core reset term of the error bits.
+- ``_12040_`` is ``~exec | ~write`` and ``_36412_`` is ``~status_select``,
+  the two nets of the STATUS write strobe that ``err_first`` and
+  ``err_frame`` use. ``_00477_`` is ``wdata[10]``'s QN.
+- ``net2009`` is ``~exec``. The read strobe ``exec & status_select`` is
+  then one NOR2.
+- ``ack_rdata[10]``'s input gate is ``OAI21(~q, ~hold, _42856_)``, in
+  which ``_42856_`` is the inverted load term (read word and load select
+  together).
+
+The list of connections (``eco/discard_flag.list``) writes the change in
+these terms, gate by gate, and names the base's nets by a pin on each.
+
+The spare flop has only QN, which already drives the next flop's scan
+input (design review, row D3). The ECO rewires its D, keeps its chain link,
+stores the flag true and reads it through a spare inverter. The read term
+must not reach ``ack_rdata`` after its hold select (row D1), where a
+discard would change a word that is crossing to ``hclk``. In the base the
+load select and the read word are merged into the register's input gate,
+so the ECO gates the term with the read strobe and joins it to the load
+term ``_42856_``, which is zero whenever the register holds.
+
+The change
+~~~~~~~~~~
+
+The script (``eco/eco2.tcl``) takes, for each group of gates in the list,
+the nearest cluster with the kinds free whose farthest connected cell lies
+within 30 um, and lifts ``dont_touch`` on exactly the cells and tie nets
+that it uses. A leg's length below is the distance from the spare to the
+nearest other cell on the net it joins (run 037).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - spare
+     - kind
+     - inputs, with leg length
+     - output, with leg length
+   * - ``set_n``
+     - ``spare_c37_nand0``
+     - NAND2x2
+     - ``net4043`` 3.2 um, ``_12337_`` 1.4 um
+     - to ``flag_next``, 25.9 um
+   * - ``write_n``
+     - ``spare_c03_or0``
+     - OR2x2
+     - ``_12040_`` 2.6 um, ``_36412_`` 2.9 um
+     - to ``hold_n``, 36.7 um
+   * - ``flag``
+     - ``spare_c62_inv0``
+     - INVx2
+     - the flop's QN, 1.0 um
+     - 0.4 um
+   * - ``flag_kept``
+     - ``spare_c62_and0``
+     - AND2x2
+     - ``flag``, ``net1899`` 12.2 um
+     - 1.0 um
+   * - ``hold_n``
+     - ``spare_c62_oai0``
+     - OAI21x1
+     - ``write_n``, ``_00477_`` 16.8 um, ``flag_kept``
+     - 0.5 um
+   * - ``flag_next``
+     - ``spare_c62_nand0``
+     - NAND2x2
+     - ``hold_n``, ``set_n``
+     - to the flop's D, 0.9 um
+   * - ``err_drop`` (QN)
+     - ``spare_c62_ff1``
+     - SDFHx1
+     - D from ``flag_next``; SI and SE as in the base
+     - QN keeps the chain link, 1.0 um to ``flag``
+   * - ``status_read``
+     - ``spare_c03_nor0``
+     - NOR2x2
+     - ``net2009`` 20.9 um, ``_36412_`` 2.9 um
+     - 0.7 um
+   * - ``read_n``
+     - ``spare_c03_nand0``
+     - NAND2x2
+     - ``status_read``, ``flag`` 39.9 um
+     - to ``load_word_n``, 38.9 um
+   * - ``load_word_n``
+     - ``spare_c23_and0``
+     - AND2x2
+     - ``_42856_`` 31.1 um, ``read_n``
+     - to ``ack_rdata[10]``'s input gate, 18.4 um
+
+``_42856_`` runs 37 um from its driver to ``ack_rdata[10]``, and the gate
+that joins it sits between the two. The change touches 22 nets: nine new
+gate outputs, the flop's QN, eight nets of the base that gain a load or
+lose the moved pin, and four tie nets.
+
+Spare flop and clock arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag's flop takes ``in_tvalid`` and ``in_tuser[0]`` through the set
+term, so it is a register on a port path, which sign-off's clock check holds
+near the mean clock arrival at every corner (row D5). The base's spare
+flops on ``clk`` were read at SS, TT and FF (``make eco2-flop-arrivals``, each
+corner in a session of its own) before the first ECO run, and the script
+takes the free flop nearest its group with every offset within 30 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival
+     - ``spare_c62_ff1``
+     - offset
+   * - SS
+     - 353.5 ps
+     - 365.3 ps
+     - +11.8 ps
+   * - TT
+     - 262.7 ps
+     - 270.1 ps
+     - +7.4 ps
+   * - FF
+     - 211.7 ps
+     - 216.1 ps
+     - +4.5 ps
+
+Taps and their cost
+~~~~~~~~~~~~~~~~~~~
+
+Each tap point was taken where the base's existing endpoints keep their
+slack. The table gives the worst path through each tapped net's driver
+before the change (base parasitics) and after it (the ECO's extraction),
+setup at SS and hold at FF, from the ECO's report (run 037).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - worst endpoint after (setup)
+   * - ``net4043``
+     - +43.4 ps
+     - +22.3 ps
+     - +38.3 ps
+     - +23.5 ps
+     - ``u_input.ready_q``
+   * - ``_12337_``
+     - +41.7 ps
+     - +25.8 ps
+     - +30.9 ps
+     - +15.9 ps
+     - ``u_input.ready_q``
+   * - ``_12040_``
+     - +146.6 ps
+     - +81.2 ps
+     - +80.3 ps
+     - +81.5 ps
+     - a table clock gate's enable
+   * - ``net2009``
+     - +146.6 ps
+     - +81.2 ps
+     - +102.1 ps
+     - +128.3 ps
+     - a table clock gate's enable
+   * - ``_36412_``
+     - +103.0 ps
+     - +82.3 ps
+     - +134.2 ps
+     - +128.2 ps
+     - ``ack_rdata[0]``
+   * - ``net1899``
+     - +150.3 ps
+     - +145.7 ps
+     - +128.7 ps
+     - +130.3 ps
+     - an SRAM clock gate's enable
+   * - ``_00477_``
+     - +314.3 ps
+     - +277.2 ps
+     - +21.2 ps
+     - +30.7 ps
+     - a table word
+   * - ``_42856_``
+     - +78.8 ps
+     - +72.5 ps
+     - +84.2 ps
+     - +85.5 ps
+     - ``ack_rdata[10]``
+
+The input stage's taps cost 16 to 21 ps on ``ready_q``, whose other paths
+already read +22.4 ps in the slack-class view. They sit at the least slack
+that the metal-only table allows behind a weak driver near the tight paths
+(50 ps), and ``net4043`` is driven by an HB1xp67, so the cost lands where
+that table foresaw it. ``net2009`` is driven by an INVx1 and takes a 20.9 um
+leg, which with the rerouted ``_12040_`` costs 65 ps on paths that had
+146 ps, above the 70 ps that the table asks behind an x1 driver. The flag's
+own paths end at +189.4 ps setup at SS and +15.9 ps hold at FF (from
+``in_tuser[0]``), so no delay cell was needed. The design's worst slack is
+unchanged: sign-off reads +20.4 ps setup at SS and +11.9 ps hold at FF, as
+on the base.
+
+What the ECO leaves
+~~~~~~~~~~~~~~~~~~~
+
+The fix uses three of c03's gates, five of c62's and its second flop, one
+NAND2 of c37 and one AND2 of c23, and the four clusters keep the rest. The
+spare check on the ECO's database lists the used spares as used and gives
+the reach that is left for a next fix (``make eco2-spare-check``). A later
+metal-only fix near the host's registers finds its nearest AND2, OR2 and
+OAI21 in the clusters around c03 and c62 rather than in them.
+
+The change is metal-only because every term that the flag needs exists in
+the base as a net, and the spare clusters of the hub's first pin channel
+and band hold the gates and a ``clk`` flop near the mean arrival. The
+register needs no asynchronous reset, since the design resets
+synchronously. The ceiling on rerouted nets in sign-off's configuration
+(60) was set from the list before the first ECO run: the 22 nets above, up
+to half as many neighbours that the router moves (ECO 1's router moved 642
+for 1,229 changed nets), and room for nets that the router takes afresh
+after an access-point stop.
 
 Changes from the first plan
 ---------------------------
