@@ -1178,13 +1178,15 @@ setup at SS and hold at FF, from the ECO's report (run 037).
      - +85.5 ps
      - ``ack_rdata[10]``
 
-The input stage's taps cost 16 to 21 ps on ``ready_q``, whose other paths
-already read +22.4 ps in the slack-class view. They sit at the least slack
-that the metal-only table allows behind a weak driver near the tight paths
-(50 ps), and ``net4043`` is driven by an HB1xp67, so the cost lands where
-that table foresaw it. ``net2009`` is driven by an INVx1 and takes a 20.9 um
-leg, which with the rerouted ``_12040_`` costs 65 ps on paths that had
-146 ps, above the 70 ps that the table asks behind an x1 driver. The flag's
+The input stage's taps cost 21 and 16 ps on ``ready_q``, whose other
+paths already read +22.4 ps in the slack-class view. Their paths had 43 and
+42 ps, below the 50 ps that the cost table asks behind a weak driver near
+the tight paths, and ``net4043`` is driven by an HB1xp67. The legs are only
+3.2 and 1.4 um long, and the cost is what the table gives for the driver's
+extra load, so the paths keep about 22 ps. ``net2009`` is driven by an INVx1
+and takes a 20.9 um leg, which with the rerouted ``_12040_`` costs 65 ps on
+paths that had 146 ps, more than the 70 ps that the table asks behind an x1
+driver. The flag's
 own paths end at +189.4 ps setup at SS and +15.9 ps hold at FF (from
 ``in_tuser[0]``), so no delay cell was needed. The design's worst slack is
 unchanged: sign-off reads +20.4 ps setup at SS and +11.9 ps hold at FF, as
