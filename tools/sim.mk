@@ -30,13 +30,13 @@ xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl: $(CELL_MODELS)
 	@$(call poppy_sim,xcheck_tb,tests/xcheck_tb.sv $(RTL_FILES) $(SRAM_MODELS) $(SIM_DIR)/cells/asap7_R.v) \
 	  > $(SIM_DIR)/xcheck_rtl.log 2>&1; status=$$?; \
-	  grep -E "^(FAILED|write|[0-9]+ |  |XCHECK|ERROR)" $(SIM_DIR)/xcheck_rtl.log | head -30; \
+	  grep -E "^(FAILED|write|read|[0-9]+ |  |XCHECK|ERROR)" $(SIM_DIR)/xcheck_rtl.log | head -30; \
 	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(SIM_DIR)/xcheck_rtl.log
 
 xcheck-netlist: $(CELL_MODELS) $(FINAL_NETLIST)
 	@$(call poppy_sim,xcheck_tb,-nospecify tests/xcheck_tb.sv $(FINAL_NETLIST) $(SRAM_MODELS) $(CELL_MODELS)) \
 	  > $(SIM_DIR)/xcheck_netlist.log 2>&1; status=$$?; \
-	  grep -E "^(FAILED|write|[0-9]+ |  |XCHECK|ERROR)" $(SIM_DIR)/xcheck_netlist.log | head -30; \
+	  grep -E "^(FAILED|write|read|[0-9]+ |  |XCHECK|ERROR)" $(SIM_DIR)/xcheck_netlist.log | head -30; \
 	  test $$status -eq 0 && grep -q "^XCHECK PASS" $(SIM_DIR)/xcheck_netlist.log
 
 XCHECK_BAD := $(SIM_DIR)/xcheck_bad
