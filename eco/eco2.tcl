@@ -317,10 +317,13 @@ set start_time [clock milliseconds]
 
 # Edit
 # Spares and their tie nets are dont_touch, which bars every connection
-# change, so the flag is lifted on exactly the cells and tie nets used.
+# change, so the flag is lifted on exactly the cells and tie nets used. The
+# used cells are logic now and stay free; the tie nets get it back after the
+# edit, since they still hold the cluster's free spares.
 global_route -start_incremental
 set touched [dict create]
 set used_cells {}
+set used_ties {}
 dict for {label inst} $cell_of {
     lappend used_cells $inst
     regexp $kind_pattern [$inst getName] -> number
@@ -328,6 +331,7 @@ dict for {label inst} $cell_of {
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
     dict set touched [$tie getName] $tie
+    if {$tie ni $used_ties} { lappend used_ties $tie }
 }
 
 dict for {label entry} $gates {
@@ -367,6 +371,7 @@ foreach pair $rewires {
     dict set touched [$old getName] $old
     dict set touched [$net getName] $net
 }
+foreach tie $used_ties { $tie setDoNotTouch 1 }
 
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

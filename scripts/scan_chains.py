@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--out", help="chain table for the shift bench")
+    parser.add_argument("--member", nargs="+", default=[], metavar="FLOP",
+                        help="flops whose place in a whole chain is printed; one in none is a fault")
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, read_directions(args.lef))
@@ -160,6 +162,7 @@ def main():
     faults = []
     rows = []
     owner = {}
+    places = {}
     clock_memo = {}
 
     for index in range(args.chains):
@@ -177,10 +180,11 @@ def main():
             faults.append(f"chain {index} is clocked from {clocks[0]}, not a clock port")
         if FIRST_STAGE.search(flops[-1]):
             faults.append(f"chain {index} ends on the synchronizer stage {flops[-1]}")
-        for name in flops:
+        for position, name in enumerate(flops):
             if name in owner:
                 faults.append(f"{name} is in chains {owner[name]} and {index}")
             owner[name] = index
+            places[name] = (index, position + 1, len(flops))
         rows.append((index, len(flops), inversions % 2, clocks[0], flops[0], flops[-1]))
 
     missing = scan_flops - set(owner)
@@ -191,6 +195,12 @@ def main():
     for index, length, invert, clock, first, last in rows:
         print(f"{index:5} {length:6} {invert:6} {clock:>5}  {first}, {last}")
     print(f"{len(owner)} of {len(scan_flops)} scan flops in {len(rows)} whole chains")
+    for name in args.member:
+        if name in places:
+            index, position, length = places[name]
+            print(f"{name}: chain {index}, flop {position} of {length} from scan_in[{index}]")
+        else:
+            faults.append(f"{name} is in no whole chain")
 
     if faults:
         for fault in faults:

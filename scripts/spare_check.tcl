@@ -23,6 +23,30 @@ proc miss {line} {
     incr ::miss_count
 }
 
+# Spares used by a fix
+# USED_SPARES names a file with one spare instance a line, such as a
+# metal-only ECO's. Those cells may be connected and may have lost their
+# dont_touch, and so may the tie nets of their clusters; the reach is
+# measured to the spares still free.
+set used [dict create]
+set used_file ""
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set used_file $::env(USED_SPARES)
+    if {![file readable $used_file]} {
+        error "spare_check: USED_SPARES names no readable file: $used_file"
+    }
+    set handle [open $used_file]
+    foreach line [split [read $handle] \n] {
+        set name [string trim [regsub {#.*} $line ""]]
+        if {$name ne ""} { dict set used $name 1 }
+    }
+    close $handle
+    if {![dict size $used]} {
+        error "spare_check: $used_file lists no spare"
+    }
+}
+proc is_used {inst} { dict exists $::used [$inst getName] }
+
 proc um {dbu} { format %.1f [ord::dbu_to_microns $dbu] }
 proc centre {inst} {
     set box [$inst getBBox]
@@ -178,13 +202,14 @@ set pitch [ord::microns_to_dbu 10.0]
 set present [dict create]
 foreach entry $spare_cells {
     lassign $entry kind inst
+    if {[is_used $inst]} continue
     lassign [centre $inst] x y
     lappend bins([expr {$x / $pitch}],[expr {$y / $pitch}]) [list $kind $x $y [$inst getName]]
     dict set present $kind 1
 }
 foreach kind $kinds {
     if {![dict exists $present $kind]} {
-        miss "reach: no $kind spare in the layout"
+        miss "reach: no [expr {[dict size $used] ? "free " : ""}]$kind spare in the layout"
     }
 }
 set core [$block getCoreArea]
@@ -314,7 +339,11 @@ foreach area $areas {
         [dict get $stats clusters] [lindex $area 5] [expr {$slack eq "" ? "-" : [um $slack]}] \
         [join [lmap kind $kinds { format %5s [expr {[dict exists $worst $kind] ? [um [dict get $worst $kind]] : "-"}] }] " "]]
 }
-note "worst distance in um from a logic cell to the nearest spare of each kind; slack is the least reach left"
+if {[dict size $used]} {
+    note "worst distance in um from a logic cell to the nearest free spare of each kind, the used ones left out; slack is the least reach left"
+} else {
+    note "worst distance in um from a logic cell to the nearest spare of each kind; slack is the least reach left"
+}
 if {$outside} {
     note "$outside logic cells outside every area"
 }
@@ -346,6 +375,7 @@ dict for {cluster tie} $ties {
 }
 foreach entry [concat $gates $flops] {
     lassign $entry cluster inst
+    if {[is_used $inst]} continue
     set net [expr {[dict exists $tie_nets $cluster] ? [dict get $tie_nets $cluster] : ""}]
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -360,6 +390,7 @@ foreach entry [concat $gates $flops] {
 # Open outputs
 foreach entry $gates {
     set inst [lindex $entry 1]
+    if {[is_used $inst]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
@@ -373,8 +404,14 @@ foreach entry $gates {
 }
 
 # Dont touch
+set used_clusters [dict create]
+foreach entry [concat $gates $flops] {
+    lassign $entry cluster inst
+    if {[is_used $inst]} { dict set used_clusters $cluster 1 }
+}
 foreach entry $gates {
     set inst [lindex $entry 1]
+    if {[is_used $inst]} continue
     if {![$inst isDoNotTouch]} {
         miss "dont_touch: [$inst getName] is not set"
     }
@@ -385,6 +422,7 @@ dict for {cluster tie} $ties {
     }
 }
 dict for {cluster net} $tie_nets {
+    if {[dict exists $used_clusters $cluster]} continue
     if {![$net isDoNotTouch]} {
         miss "dont_touch: net [$net getName] is not set"
     }
@@ -537,6 +575,47 @@ note [format "spare flops: %d (%d on clk, %d on hclk), %d in traced chains, %d s
     [dict get $clock_counts clk] [dict get $clock_counts hclk] \
     [llength [lmap entry $flops { expr {[dict exists $chain_of [[lindex $entry 1] getName]] ? 1 : [continue]} }]] \
     $resized_flops]
+
+# Used spares
+# Each listed spare must be one of the clusters' cells and must be in use: a
+# gate with its output on a net, a flop with its D off the tie net.
+if {[dict size $used]} {
+    set spare_of [dict create]
+    foreach entry [concat $gates $flops] {
+        lassign $entry cluster inst
+        dict set spare_of [$inst getName] [list $cluster $inst]
+    }
+    note ""
+    note "used: [dict size $used] spares listed in $used_file"
+    foreach name [lsort -dictionary [dict keys $used]] {
+        if {![dict exists $spare_of $name]} {
+            miss "used: $name is listed, but no spare gate or flop of a cluster has that name"
+            continue
+        }
+        lassign [dict get $spare_of $name] cluster inst
+        set tie [expr {[dict exists $tie_nets $cluster] ? [dict get $tie_nets $cluster] : ""}]
+        set inputs {}
+        set outputs {}
+        set connected 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {[string match SDFH* [[$inst getMaster] getName]] && $pin ne "D"} continue
+                lappend inputs "$pin [net_name $net]"
+                if {$net ne "NULL" && $net ne $tie} { set connected 1 }
+            } elseif {[$iterm isOutputSignal]} {
+                lappend outputs "$pin [net_name $net]"
+                if {$net ne "NULL" && ![string match SDFH* [[$inst getMaster] getName]]} { set connected 1 }
+            }
+        }
+        note [format "used: %-18s %-22s in %s; out %s" $name [[$inst getMaster] getName] \
+            [join $inputs ", "] [join $outputs ", "]]
+        if {!$connected} {
+            miss "used: $name is listed, but it is still free"
+        }
+    }
+}
 
 # Verdict
 note ""

@@ -109,3 +109,75 @@ max = 0
 figure = "nets_rerouted"
 max = 60
 
+# Faults for the own checks of ECO 2
+# The base's faults where they apply to the ECO's layout, views and patched
+# sources, and two of the flag's own. The floorplan check reads the base's
+# placement, which the ECO leaves as it is, so its fault stays with the base.
+[[fault]]
+name = "llr_shift_multicycle"
+build = "cat tests/cases/stall_multicycle_llrcfg.sdc >> build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.sdc"
+command = "make eco2-stall-slack LAYOUT_AS_BUILT=1"
+says = "the constraints hold multicycle paths"
+needs = ["build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.odb", "build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.spef", "build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.sdc"]
+
+[[fault]]
+name = "stall_multicycle"
+build = "cat tests/cases/stall_multicycle.sdc >> build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.sdc"
+command = "make eco2-stall-slack LAYOUT_AS_BUILT=1"
+says = "the constraints hold multicycle paths"
+needs = ["build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.odb", "build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.spef", "build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.sdc"]
+
+[[fault]]
+name = "cut_scan_link"
+build = "make eco2-fault-cut-scan-link LAYOUT_AS_BUILT=1"
+command = "make eco2-scan-shift LAYOUT_AS_BUILT=1"
+says = "chain 3 broken"
+needs = ["build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.v", "build/g1200e/flow/reports/asap7/cancan_sde/g1200e/eco2_spares.txt"]
+
+[[fault]]
+name = "flag_without_reset"
+build = "make eco2-fault-flag-without-reset LAYOUT_AS_BUILT=1"
+command = "make eco2-xcheck-netlist LAYOUT_AS_BUILT=1"
+says = "STATUS unknown"
+needs = ["build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.v", "build/g1200e/flow/reports/asap7/cancan_sde/g1200e/eco2_spares.txt"]
+
+[[fault]]
+name = "skid_without_reset"
+patch = "tests/cases/skid_fill_no_reset.patch"
+build = "make eco2-sources"
+command = "make eco2-xcheck-rtl LAYOUT_AS_BUILT=1"
+says = "out_tvalid unknown"
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/cases/swap_to_slvt.py build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.def build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.def 0.40"
+command = "make eco2-vt-share LAYOUT_AS_BUILT=1"
+says = "VT SHARE FAIL"
+needs = ["build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.def"]
+
+[[fault]]
+name = "shifted_liberty_arc"
+build = "python3 tests/cases/shift_liberty_arc.py build/g1200e/views/cancan_sde_SS.lib build/g1200e/views/cancan_sde_SS.lib hready setup_rising"
+command = "make eco2-views-check LAYOUT_AS_BUILT=1"
+says = "FAIL"
+needs = ["build/g1200e/views/cancan_sde_SS.lib", "build/g1200e/views/cancan_sde_FF.lib", "build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.odb", "build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.spef"]
+
+[[fault]]
+name = "pin_one_track_off"
+build = "python3 tests/cases/shift_lef_pin_track.py build/g1200e/views/cancan_sde.lef build/g1200e/views/cancan_sde.lef in_tvalid"
+command = "make eco2-lef-pins LAYOUT_AS_BUILT=1"
+says = "FAIL in_tvalid"
+needs = ["build/g1200e/views/cancan_sde.lef", "build/g1200s/views/cancan_sde.lef"]
+
+[[fault]]
+name = "skid_drops_cell_under_stall"
+patch = "tests/cases/skid_drop_on_drain.patch"
+build = "make eco2-sources"
+fails = "bench"
+
+[[fault]]
+name = "spare_output_connected"
+build = "make eco2-fault-output-connected LAYOUT_AS_BUILT=1"
+command = "make eco2-spare-check LAYOUT_AS_BUILT=1"
+says = "SPARE CHECK FAIL"
+needs = ["build/g1200e/flow/results/asap7/cancan_sde/g1200e/6_final.odb", "build/g1200e/flow/reports/asap7/cancan_sde/g1200e/eco2_spares.txt"]

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state reset check of cancan_sde's control outputs
+// Four-state reset check of cancan_sde's control outputs and register words
 module xcheck_tb;
 
   localparam int BEATS = 8;
@@ -107,6 +107,17 @@ module xcheck_tb;
   always @(negedge clk) if (armed) watch("clk");
   always @(negedge hclk) if (armed) watch("hclk");
 
+  // Register words with a reset value, read over the bus after reset and
+  // again after traffic. The tables take no reset by design and are left
+  // out. Before release 1.1 LLRCFG is unmapped and answers ERROR, which is
+  // known too.
+  localparam int REGISTERS = 3;
+  string       register_names [REGISTERS] = '{"CTRL", "STATUS", "LLRCFG"};
+  logic [12:0] register_addresses [REGISTERS] = '{13'h000, 13'h004, 13'h008};
+  int          unknown_by_register [REGISTERS] = '{default: 0};
+  int          reads = 0;
+  int          unknown_reads = 0;
+
   task automatic wait_ready(output int waited);
     for (waited = 0; waited < TIMEOUT_CYCLES; waited++) begin
       @(negedge hclk);
@@ -143,6 +154,43 @@ module xcheck_tb;
     @(posedge hclk);
     #0.1;
     hwdata = '0;
+  endtask
+
+  // One AHB read, address phase then data phase. The response and the
+  // whole data word must be known.
+  task automatic bus_read(int index, string moment);
+    int waited;
+    logic [12:0] address = register_addresses[index];
+    @(posedge hclk);
+    #0.1;
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = address;
+    wait_ready(waited);
+    if (waited == TIMEOUT_CYCLES)
+      fail($sformatf("address phase of the read of %s never ended", register_names[index]));
+    @(posedge hclk);
+    #0.1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    wait_ready(waited);
+    reads++;
+    if (waited == TIMEOUT_CYCLES) begin
+      fail($sformatf("read of %s (%h) %s never ended", register_names[index], address, moment));
+    end else if ($isunknown({hresp, hrdata})) begin
+      unknown_reads++;
+      unknown_by_register[index]++;
+      fail($sformatf("read of %s (%h) %s: hresp %b hrdata %h", register_names[index], address, moment, hresp, hrdata));
+    end else begin
+      $display("read of %s (%h) %s gave %h, %s after %0d wait cycles", register_names[index], address, moment,
+               hrdata, hresp ? "ERROR" : "OKAY", waited);
+    end
+  endtask
+
+  task automatic read_registers(string moment);
+    for (int i = 0; i < REGISTERS; i++)
+      bus_read(i, moment);
   endtask
 
   // A few beats of a run's first segment
@@ -186,14 +234,20 @@ module xcheck_tb;
     armed = 1'b1;
 
     repeat (IDLE_CYCLES) @(posedge hclk);
+    read_registers("after reset");
     bus_write(13'h000, 32'h1);
     send_beats(BEATS);
     repeat (IDLE_CYCLES) @(posedge hclk);
+    read_registers("after the beats");
 
     $display("%0d samples, %0d with an unknown control output, %0d failures", samples, unknown, failures);
+    $display("%0d register reads, %0d with an unknown response or data", reads, unknown_reads);
     for (int i = 0; i < 7; i++)
       if (unknown_by_output[i] != 0)
         $display("  %s unknown in %0d samples", names[i], unknown_by_output[i]);
+    for (int i = 0; i < REGISTERS; i++)
+      if (unknown_by_register[i] != 0)
+        $display("  %s unknown in %0d reads", register_names[i], unknown_by_register[i]);
     if (failures == 0)
       $display("XCHECK PASS");
     else
