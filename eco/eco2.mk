@@ -102,3 +102,14 @@ $(E_RESULTS)/6_final.gds: $(E_RESULTS)/6_final.odb
 
 $(E_RESULTS)/6_final.def $(E_RESULTS)/6_final.v $(E_RESULTS)/6_final.spef: $(E_RESULTS)/6_final.odb
 endif
+
+include eco/eco2_checks.mk
+
+# Picture of the ECO: the spares it uses and every net they join, over the
+# macros
+runs/cancan_sde_1200_eco2.png: $(E_RESULTS)/6_final.def $(E_REPORTS)/eco2_spares.txt scripts/picture.tcl
+	DEF_FILE=$< LEF_FILES="$(KIT_LEF)/asap7_tech_1x_201209.lef $(LEFS)" IMAGE_FILE=$@ \
+	  HIGHLIGHT="$$(awk '!/^#/ {print $$2}' $(E_REPORTS)/eco2_spares.txt | tr '\n' ' ')" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+
+include tools/eco2_sim.mk
