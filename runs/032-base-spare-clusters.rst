@@ -171,3 +171,14 @@ netlists after detailed placement and after routing with the grade's RTL.
 A second build of c from the same commit gave the same final DEF and
 netlist. Build d differs from c only after the ECO stage; its own checks ran
 again in run 034.
+
+Global-route overflow
+---------------------
+
+Build d's global route ends with 16 gcell edges one track over their
+adjusted capacity (13 after repair), all horizontal: seven among the host's
+registers at x = 157 to 161 um, y = 19 to 28 um, eight in the narrow rows
+beside lane 1's and lane 2's SRAMs and one at x = 347 um. The global router
+derates every layer by 26 to 33% for pin access and reports free tracks
+under each of these edges, and the detailed router ends with 0 violations.
+Run 037 gives the areas in full.
