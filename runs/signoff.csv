@@ -31,6 +31,22 @@ cancan_sde_1200,setup_slack_ns,0.02928
 cancan_sde_1200,synth_cells,38950
 cancan_sde_1200,timed_endpoints,38906
 cancan_sde_1200,wire_length_um,352729
+cancan_sde_1200_eco2,bench_latency_cycles,15
+cancan_sde_1200_eco2,bench_ready_low_pct,58.6
+cancan_sde_1200_eco2,bench_throughput_gcells,3.5997
+cancan_sde_1200_eco2,cell_area_um2,6750.09
+cancan_sde_1200_eco2,core_area_um2,31720.6
+cancan_sde_1200_eco2,die_area_um2,32757.5
+cancan_sde_1200_eco2,excepted_endpoints,2892
+cancan_sde_1200_eco2,exceptions,11
+cancan_sde_1200_eco2,hold_slack_ns,0.011898
+cancan_sde_1200_eco2,max_delays_ns,7.833
+cancan_sde_1200_eco2,period_ns,0.833
+cancan_sde_1200_eco2,power_mw,47.6433
+cancan_sde_1200_eco2,setup_slack_ns,0.020396
+cancan_sde_1200_eco2,synth_cells,39324
+cancan_sde_1200_eco2,timed_endpoints,39260
+cancan_sde_1200_eco2,wire_length_um,358025
 cancan_sde_1200_spares,bench_latency_cycles,15
 cancan_sde_1200_spares,bench_ready_low_pct,58.6
 cancan_sde_1200_spares,bench_throughput_gcells,3.5997
