@@ -660,6 +660,61 @@ the hand-off views, which are written again from the fixed database and
 checked as above. What such a fix can and cannot do, and the slack it needs,
 is in the plan (section Spare cells).
 
+Release 2.2
+-----------
+
+Release 2.2 is ECO 2 on the production base: the sticky flag
+``STATUS.err_drop`` (bit 10), which records that the input stage discarded
+a beat while no run was open. It is made in the metal and via layers alone
+on release 2.1's routed database, from nine spare gates and one spare flop.
+For the top it is a drop-in for release 2.1. Figures in this section come
+from the ECO as run 038 signed it off.
+
+For firmware, STATUS bit 10 reads 1 once a beat has been discarded since
+the last write of 1 to that bit or the last ``rst_n``, and reads 0 in
+every earlier release. It is written 1 to clear, as bits 8 and 9, and a
+discard in the same cycle wins. ``hresetn`` alone keeps it. Firmware that
+waits for a run's LLRs can read it to tell a run that was lost at the input
+(a run sent without its first flag, or the rest of a run after a framing
+error) from a flash side that sent nothing. The interface document gives
+the cycle at which it is set.
+
+What stays: every cell and filler of release 2.1 keeps its master, place
+and name, so the layers below the wiring equal release 2.1's (sign-off's
+``frozen`` check with ``base_layers``, ``pins`` and ``outline`` kept). The
+abstract's 231 pins, signal and supply, equal release 2.1's and so release
+1.0's in order, direction, layer and shape (``make eco2-lef-pins``), and the
+outline, M9 straps and port budgets are unchanged. The tables of the
+sections Outline, Pins and Supply pins above hold as they stand.
+
+What changes: the netlist, the parasitics, the GDS in the wiring layers and
+the Liberty models. The views come from ``make eco2-views`` into
+``build/g1200e/views`` with the same file names, and pass
+``make eco2-views-check`` and ``make eco2-lef-check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - setup and hold of the block at SS and FF (sign-off)
+     - +20.4 ps, +11.9 ps
+     - +20.4 ps, +11.9 ps
+   * - ``clk`` skew at SS, late and early; at FF
+     - 74.5, 59.9 ps; 45.8 ps
+     - the same tree: 74.5, 59.9 ps; 45.8 ps
+   * - power on the workload, TT, each SRAM at 2.3 mW
+     - 47.65 mW
+     - 47.64 mW (clock tree 3.5 mW)
+   * - static drop, VSS
+     - 0.799% (5.59 mV)
+     - 0.799% (5.59 mV)
+
+The flag's logic draws little, since its inputs switch only with the input
+stage's accept and the host's accesses and the spare flop was already
+clocked, and the block's power stays within 0.01 mW of release 2.1's.
+
 Not checked, and estimates
 --------------------------
 
