@@ -46,3 +46,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 036-signoff-all-four,signoff all four (release 1.0 rerun alone after an out-of-memory kill),20.4,0,11.9,16,0,18296,45139
 037-eco2-discard-flag,ECO 2 metal-only on the base (sign-off frozen/equiv/rtl/slack/clocks),20.4,0,11.9,,0,18296,45139
 038-signoff-all-five,signoff all five (ECO 2 recorded),20.4,0,11.9,,0,18296,45139
+039-release-2.2,signoff ECO 2 release,20.4,0,11.9,,0,18296,45139

@@ -21,44 +21,45 @@ run 029) is `runs/cancan_sde_1200_routed.png`, with the same floorplan,
 pins and supply straps. Its production base with spare cells (release 2.1,
 run 032) is `runs/cancan_sde_1200_spares_routed.png`, and its spare
 clusters alone are drawn in `runs/cancan_sde_1200_spares_clusters.png`.
+ECO 2 on the base (release 2.2, run 037) is drawn as the spares it uses and
+the nets they join, over the macros, in `runs/cancan_sde_1200_eco2.png`.
 
 ## Targets and results
 
-Status: **signed off, release 2.1 (the production base of the 1.2 GHz
-grade, with spare cells), beside releases 1.0, 1.1 and 2.0.** `make
-signoff` from a clean checkout (run 034) rebuilt release 1.0 to GDS and
-views, made ECO 1 on its final database, built the 1.2 GHz grade and its
-production base from synthesis to GDS and views, passed every own check of
-all four, and gave SIGNOFF PASS for `signoff/cancan_sde.toml`,
-`signoff/cancan_sde_eco1.toml` and `signoff/cancan_sde_1200.toml` (their
-record checks passing unchanged). The base's run recorded its figures in
-`runs/signoff.csv` and failed only `faults`, on two fault entries that named
-a missing make target; with them fixed, the base's release run on the same
-build, run 035, gave SIGNOFF PASS with nothing open. Run 036, `make signoff` from a clean checkout of
-5fe5b85, gave SIGNOFF PASS for all four configurations with every record
-check passing, release 1.0's after a rerun alone (its routing check's
-router was killed for memory while the four runs overlapped). Releases 1.0,
-1.1 and 2.0 were signed off in runs 022 to 030.
+Status: **signed off, release 2.2 (ECO 2, the discard flag, a metal-only
+ECO on the production base of the 1.2 GHz grade), beside releases 1.0,
+1.1, 2.0 and 2.1.** `make signoff` from a clean checkout of 32d0b02
+(run 038) rebuilt release 1.0 to GDS and views, made ECO 1 on its final
+database, built the 1.2 GHz grade and its production base from synthesis to
+GDS and views, checked the base against its release build's hashes, made
+ECO 2 on the base's routed database, passed every own check of all five,
+and gave SIGNOFF PASS for `signoff/cancan_sde.toml`,
+`signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`,
+`signoff/cancan_sde_1200_spares.toml` and `signoff/cancan_sde_1200_eco2.toml`
+in one go, with the record checks of releases 1.0 to 2.1 passing unchanged
+and ECO 2's figures recorded in `runs/signoff.csv`. The release run on the same build, run 039, passed with nothing open. Releases
+1.0 to 2.1 were signed off in runs 022 to 036.
 Figures that depend on the SRAMs rest on their typical-only views and are
 estimates.
 
-| target | specification | release 1.0 | release 1.1 (ECO 1) | release 2.0 (1.2 GHz grade) | release 2.1 (production base) |
-|---|---|---|---|---|---|
-| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps (sign-off, run 022, 45cf96e) | setup +46.3 ps at SS, hold +10.4 ps at FF, func; shift +2,202.5 / +10.4 ps (sign-off, run 025, e51acd1) | 833 ps, the same corner: setup +29.3 ps at SS, hold +5.0 ps at FF (+15.0 ps at TT), func; shift +2,466.0 / +5.0 ps (sign-off, run 029, 1ccbb2f) | 833 ps, the same corner: setup +20.4 ps at SS, hold +11.9 ps at FF (+19.1 ps at TT), func; shift +2,451.3 / +11.9 ps (sign-off, run 034, ee62399) |
-| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes (run 022) | the same (run 025); AHB input slack +308.4 ps at SS, against +686.2 (run 024) | the same, crossings check passes (run 029) | the same, crossings check passes (run 034) |
-| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 (bench `+test=workload`, run 022) | 3.1865 (run 025) | at least 3.598 Gcell/s: 3.5997 (run 029) | 3.5997 (run 034) |
-| latency, above beat to LLRs | at most 18 cycles | 15 (run 022) | 15, no stage added (runs 024, 025) | 15 (run 029) | 15 (run 034) |
-| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists (runs 019, 022) | 58.6% (bench `+test=stall30`, run 025) | 58.6% (bench, run 029); the own stall run 59.1%, no cell lost or repeated | 58.6% (bench, run 034); the own stall run 59.1%, no cell lost or repeated |
-| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF (`make stall-slack-final`, run 018) | LLRCFG and its copies: +222.1 ps at SS, hold +31.1 ps at FF, a multicycle path refused (`make eco1-stall-slack`, run 024) | `run_q` +128.6 ps, lane priors +102.1 ps, LLRCFG copies +232.9 ps at SS; hold +10.9 ps at FF at the least; a multicycle path refused (`make grade-stall-slack`, run 029) | `run_q` +153.6 ps, lane priors +77.3 ps, LLRCFG copies +180.6 ps at SS; hold +12.9 ps at FF at the least; a multicycle path refused (`make spares-stall-slack`, run 034) |
-| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF (`make skew`, run 022) | 75.8 ps late, 59.7 ps early at SS; 40.6 ps at FF (`make eco1-skew`, run 025) | 72.3 ps late, 56.4 ps early at SS; 39.4 ps at FF (`make grade-skew`, run 029) | 74.5 ps late, 59.9 ps early at SS; 45.8 ps at FF (`make spares-skew`, run 034) |
-| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW (run 022) | 0.626% (4.38 mV) at 42.35 mW (run 025) | SRAMs at 2.3 mW: VDD 0.671%, VSS 0.816% (5.71 mV) at 47.5 mW (run 029) | SRAMs at 2.3 mW: VDD 0.647%, VSS 0.799% (5.59 mV) at 47.7 mW (run 034) |
-| SLVT share | at most 32% of cells | 0.4% (165 of 43,542, run 022) | 0.4% (188 of 43,933, run 024) | 6.3% (2,744 of 43,446), LVT 13.8% (`make grade-vt-share`, run 029) | 3.2% (1,452 of 45,139), LVT 15.0% with the spare gates (`make spares-vt-share`, run 034) |
-| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 (run 022) | the same; LEF pins equal release 1.0's (run 025) | the same; signal and supply pins of the LEF equal release 1.0's (`make grade-lef-pins`, run 029) | the same; signal and supply pins of the LEF equal release 1.0's (`make spares-lef-pins`, run 034) |
-| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core (runs 001, 008, 022) | unchanged, frozen by the ECO's sign-off (run 025) | release 1.0's die and core, every signal pin fixed at release 1.0's place (run 029) | release 1.0's die and core and pins, as release 2.0 (run 034) |
-| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) (runs 004, 022) | 43,933 cells and 3,521 taps (run 025) | 43,446 cells and 3,521 taps after routing (38,950 synthesized) (run 029) | 45,139 cells, 1,496 of them spares in 88 clusters, and 3,521 taps after routing (the grade's 38,950 synthesized) (run 034) |
-| ECO 1 changes | targets set from the patch before the first ECO run | | 731 cells added (at most 900), 340 removed (at most 800), none resized or moved, 1,871 nets rerouted (at most 2,000) for 1,229 changed (run 025) | | |
-| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass (run 022) | the same (run 025) | 0 router violations, drc and lvs pass (run 029) | 0 router violations, drc and lvs pass (run 034) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% (run 022) | 96.1%, 95.8%; 100% and 100%; the own mutants of the new logic 10 of 10 (run 025) | 96.1%, 95.8%; 100% and 100%; the own mutants of the LLR logic 10 of 10 (run 029) | 96.1%, 95.8%; 100% and 100%; the own mutants of the LLR logic 10 of 10 (run 034) |
+| target | specification | release 1.0 | release 1.1 (ECO 1) | release 2.0 (1.2 GHz grade) | release 2.1 (production base) | release 2.2 (ECO 2, metal-only) |
+|---|---|---|---|---|---|---|
+| clock | 941 ps at SS, 0.63 V, 100 C, 5% OCV | setup +52.9 ps at SS, hold +10.4 ps at FF, func; shift +2,459.9 / +10.4 ps (sign-off, run 022, 45cf96e) | setup +46.3 ps at SS, hold +10.4 ps at FF, func; shift +2,202.5 / +10.4 ps (sign-off, run 025, e51acd1) | 833 ps, the same corner: setup +29.3 ps at SS, hold +5.0 ps at FF (+15.0 ps at TT), func; shift +2,466.0 / +5.0 ps (sign-off, run 029, 1ccbb2f) | 833 ps, the same corner: setup +20.4 ps at SS, hold +11.9 ps at FF (+19.1 ps at TT), func; shift +2,451.3 / +11.9 ps (sign-off, run 034, ee62399) | 833 ps, the same corner: setup +20.4 ps at SS, hold +11.9 ps at FF (+16.7 ps at TT), func; shift +2,451.3 / +11.9 ps (sign-off, run 038, 32d0b02) |
+| fabric clock | 2 ns, asynchronous | crossings bounded and listed, crossings check passes (run 022) | the same (run 025); AHB input slack +308.4 ps at SS, against +686.2 (run 024) | the same, crossings check passes (run 029) | the same, crossings check passes (run 034) | the same, crossings check passes (run 038) |
+| throughput (workload, 12 wordlines) | at least 3.185 Gcell/s | 3.1865 (bench `+test=workload`, run 022) | 3.1865 (run 025) | at least 3.598 Gcell/s: 3.5997 (run 029) | 3.5997 (run 034) | 3.5997 (run 038) |
+| latency, above beat to LLRs | at most 18 cycles | 15 (run 022) | 15, no stage added (runs 024, 025) | 15 (run 029) | 15 (run 034) | 15, the flag adds no stage (run 038) |
+| ready low in a bit-exact stall run | at least 30% of cycles | 58.6% from the random bursts alone (59.1% with the directed pulses), no cell lost or repeated, on the RTL and both netlists (runs 019, 022) | 58.6% (bench `+test=stall30`, run 025) | 58.6% (bench, run 029); the own stall run 59.1%, no cell lost or repeated | 58.6% (bench, run 034); the own stall run 59.1%, no cell lost or repeated | 58.6% (bench, run 038); the own stall run 58.6%, no cell lost or repeated (`make eco2-stall-run`, run 038) |
+| stall and broadcast slack, no multicycle path | at least 0 | +124.5 ps (lane priors), +164.9 ps (`run_q`) at SS, routed; hold +16.0 ps at FF (`make stall-slack-final`, run 018) | LLRCFG and its copies: +222.1 ps at SS, hold +31.1 ps at FF, a multicycle path refused (`make eco1-stall-slack`, run 024) | `run_q` +128.6 ps, lane priors +102.1 ps, LLRCFG copies +232.9 ps at SS; hold +10.9 ps at FF at the least; a multicycle path refused (`make grade-stall-slack`, run 029) | `run_q` +153.6 ps, lane priors +77.3 ps, LLRCFG copies +180.6 ps at SS; hold +12.9 ps at FF at the least; a multicycle path refused (`make spares-stall-slack`, run 034) | `run_q` +153.6 ps, lane priors +77.3 ps, LLRCFG copies +180.4 ps at SS; hold +12.9 ps at FF at the least; a multicycle path refused (`make eco2-stall-slack`, run 038) |
+| skew in the core domain | at most 80 ps | 75.5 ps late, 59.4 ps early at SS; 40.7 ps at FF (`make skew`, run 022) | 75.8 ps late, 59.7 ps early at SS; 40.6 ps at FF (`make eco1-skew`, run 025) | 72.3 ps late, 56.4 ps early at SS; 39.4 ps at FF (`make grade-skew`, run 029) | 74.5 ps late, 59.9 ps early at SS; 45.8 ps at FF (`make spares-skew`, run 034) | the base's tree, unchanged: 74.5 ps late, 59.9 ps early at SS; 45.8 ps at FF (`make eco2-skew`, run 038) |
+| static IR drop, SRAMs at 2 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.538%, VSS 0.626% (4.38 mV) at 42.3 mW (run 022) | 0.626% (4.38 mV) at 42.35 mW (run 025) | SRAMs at 2.3 mW: VDD 0.671%, VSS 0.816% (5.71 mV) at 47.5 mW (run 029) | SRAMs at 2.3 mW: VDD 0.647%, VSS 0.799% (5.59 mV) at 47.7 mW (run 034) | SRAMs at 2.3 mW: VDD 0.647%, VSS 0.799% (5.59 mV) at 47.6 mW (run 038) |
+| SLVT share | at most 32% of cells | 0.4% (165 of 43,542, run 022) | 0.4% (188 of 43,933, run 024) | 6.3% (2,744 of 43,446), LVT 13.8% (`make grade-vt-share`, run 029) | 3.2% (1,452 of 45,139), LVT 15.0% with the spare gates (`make spares-vt-share`, run 034) | 3.2% (1,452 of 45,139), LVT 15.0% (`make eco2-vt-share`, run 038) |
+| signal layers | M1 to M7, M8 and M9 power | as specified, supply pins on M9 (run 022) | the same; LEF pins equal release 1.0's (run 025) | the same; signal and supply pins of the LEF equal release 1.0's (`make grade-lef-pins`, run 029) | the same; signal and supply pins of the LEF equal release 1.0's (`make spares-lef-pins`, run 034) | the same; signal and supply pins of the LEF equal release 2.1's (`make eco2-lef-pins`, run 038) |
+| outline | 5:1 at 54% from the first synthesis | 400.41 x 81.81 um die (32,758 um2, goal at most 32,760), 398.25 x 79.65 um core (runs 001, 008, 022) | unchanged, frozen by the ECO's sign-off (run 025) | release 1.0's die and core, every signal pin fixed at release 1.0's place (run 029) | release 1.0's die and core and pins, as release 2.0 (run 034) | release 2.1's die, core, pins and base layers, frozen by the ECO's sign-off (run 038) |
+| cells | about 50,000 with LANES 2 to 3 | LANES = 3: 43,542 cells and 3,521 taps after routing (39,907 synthesized) (runs 004, 022) | 43,933 cells and 3,521 taps (run 025) | 43,446 cells and 3,521 taps after routing (38,950 synthesized) (run 029) | 45,139 cells, 1,496 of them spares in 88 clusters, and 3,521 taps after routing (the grade's 38,950 synthesized) (run 034) | 45,139 cells, release 2.1's, 10 of the 1,496 spares now in use (run 038) |
+| ECO 1 changes | targets set from the patch before the first ECO run | | 731 cells added (at most 900), 340 removed (at most 800), none resized or moved, 1,871 nets rerouted (at most 2,000) for 1,229 changed (run 025) | | | |
+| ECO 2 changes | metal only; the ceiling on rerouted nets set from the list before the first ECO run | | | | | 0 cells added, removed, resized or moved, 23 nets rerouted (at most 60) for 22 touched (run 038) |
+| DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass (run 022) | the same (run 025) | 0 router violations, drc and lvs pass (run 029) | 0 router violations, drc and lvs pass (run 034) | 0 router violations, drc and lvs pass (run 038) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 95.6% lines, 95.2% branches; 100% and 100% (run 022) | 96.1%, 95.8%; 100% and 100%; the own mutants of the new logic 10 of 10 (run 025) | 96.1%, 95.8%; 100% and 100%; the own mutants of the LLR logic 10 of 10 (run 029) | 96.1%, 95.8%; 100% and 100%; the own mutants of the LLR logic 10 of 10 (run 034) | 96.1%, 95.8%; 100% and 100%; the own mutants of the flag 13 of 13, of the LLR logic 10 of 10 (run 038) |
 
 The design is one flat level with no hardened partition, so flat timing
 across a hierarchy does not apply; sign-off's timing is already flat.
@@ -73,10 +74,10 @@ across a hierarchy does not apply; sign-off's timing is already flat.
 | `constraints/` | SDC by mode (`func`, `shift`), and the grade's func SDC at 833 ps |
 | `flow/` | flow settings and hooks: outline, floorplan, pins, power grid, scan swap, stitching and re-stitching, clock tree, routing, ECO |
 | `scripts/` | own checks and utilities: stall and broadcast slack, skew, hold buffers by kind, timing, floorplan check, scan chain trace, outline, views and their Liberty and LEF checks, picture |
-| `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the changed-register list, the cone copy, the ECO script and its checks, the frozen exceptions and the mutants of the new logic |
+| `eco/` | ECO 1 (release 1.1): the RTL and bench patches, the changed-register list, the cone copy, the ECO script and its checks, the frozen exceptions and the mutants of the new logic. ECO 2 (release 2.2): the RTL and bench patches of the discard flag, the list of connections, the spare flops' arrivals, the metal-only ECO script, its make files and own checks, its mutants, and the hashes of release 2.1's final layout |
 | `grade/` | the 1.2 GHz grade (release 2.0): its settings, pin table from release 1.0's LEF and the pin script, its step after the clock tree, the SLVT count, the make file of its stages, views and own checks, and the hashes of release 1.0's final layout |
 | `spares/` | the grade's production base (release 2.1): the spare plan (mix, reach, areas), the cover that picks the cluster sites, the insertion step before detailed placement, the base's settings, routed ECO and make file, the metal-only rehearsal, and the hashes of release 2.0's final layout |
-| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade and its production base, with the own checks' faults, the rehearsal's configuration, and the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade, its production base and ECO 2 on the base, with the own checks' faults, the rehearsal's configuration, and the specification's locked limits |
 | `doc/` | the plan, the interface specification, the design review, the integration notes for the top |
 | `runs/` | run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, equivalence and simulation programs; see `tools/README.rst` |
@@ -89,7 +90,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (run by `.ci/run`), on the design in development, the grade's production base: its patched sources first, then two parts side by side with their logs in `build/`: sign-off's bench, coverage and mutants on release 1.1's RTL and bench at 833 ps with the own mutants of the LLR scaling logic and their bad input; and the base's flow through placement with the spares in, the spare check with its two bad inputs, equivalence of the netlist with the spares, the floorplan and stall-slack checks with their bad inputs and sign-off's early check. Releases 1.0, 1.1 and 2.0 are guarded by their record checks in `make signoff`; their own CI parts (`make test-bench`, `test-bench-eco1`, `test-flow`, `test-bench-grade`, `test-flow-grade`) can still be run alone |
+| `make test` | the test command (run by `.ci/run`), on the design in development, ECO 2 on the grade's production base: the patched sources first, then three parts side by side with their logs in `build/`: sign-off's bench, coverage and mutants on ECO 2's patched RTL and bench with the own mutants of the discard flag and their bad input; the same on release 1.1's RTL and bench at 833 ps with the own mutants of the LLR scaling logic and their bad input; and the base's flow through placement with the spares in, the spare check with its two bad inputs, equivalence of the netlist with the spares, the floorplan and stall-slack checks with their bad inputs and sign-off's early check. Releases 1.0, 1.1 and 2.0 are guarded by their record checks in `make signoff`, and ECO 2's layout by its own; their own CI parts (`make test-bench`, `test-bench-eco1`, `test-flow`, `test-bench-grade`, `test-flow-grade`) can still be run alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, under `build/flow` |
 | `make views`, `make views-check`, `make lef-check` | hand-off views and their checks (see below) |
 | `make stall-slack`, `make stall-slack-final`, `make skew`, `make timing` | slack of the stall and broadcast nets (placed, routed), skew in the core domain, timing by mode and corner |
@@ -109,7 +110,10 @@ which is the project's sign-off.
 | `make spares-slack-classes` | the base's endpoints by setup slack class at SS, by area |
 | `make spares-rehearsal`, `make spares-rehearsal-signoff` | the metal-only rehearsal on a scratch copy of the routed base, and sign-off's `frozen`, `equiv` and `rtl` checks on it |
 | `make spares-views` and the other `spares-` targets | the base's views and every own check of the grade, run on the base |
-| `make signoff` | every stage to GDS and views for release 1.0, ECO 1 on its database, the 1.2 GHz grade and its production base, the own checks of what sign-off does not measure with their bad inputs (release 1.0's and release 2.0's final DEF and netlist against their release builds' hashes among them), then the whole sign-off of all four configurations side by side (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`, `signoff/cancan_sde_1200_spares.toml`); `SIGNOFF_ARGS`, `SIGNOFF_ECO1_ARGS`, `SIGNOFF_1200_ARGS` and `SIGNOFF_SPARES_ARGS` (`--record`, `--release`) are passed on. The four groups of own checks run one after the other even under `make -j`, since they share stages; the four sign-off runs go side by side |
+| `make eco2-sources`, `make eco2-synth`, `make eco2-flop-arrivals`, `make eco2`, `make eco2-final` | ECO 2 (the discard flag): the patched copy of the RTL and bench under `build/g1200e/src`, its synthesis, the base's spare flops' clock arrivals at SS, TT and FF, the metal-only ECO on release 2.1's final database from `eco/discard_flag.list`, and its final netlist, parasitics and GDS (under `build/g1200e`) |
+| `make eco2-views`, `make eco2-own-checks`, `make eco2-mutants` | the views of release 2.2, every own check of the ECO with its bad input (`eco/eco2_checks.mk`), and the mutants of the flag's logic (`make eco2-mutants-bad` shows the check failing on an equivalent change) |
+| `make release-2.1-unchanged` | release 2.1's final DEF and netlist against the release build's hashes, which ECO 2 starts from (`release-2.1-unchanged-bad` must fail) |
+| `make signoff` | every stage to GDS and views for release 1.0, ECO 1 on its database, the 1.2 GHz grade, its production base and ECO 2 on the base, the own checks of what sign-off does not measure with their bad inputs (release 1.0's, 2.0's and 2.1's final DEF and netlist against their release builds' hashes among them), then the whole sign-off of all five configurations (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`, `signoff/cancan_sde_1200_spares.toml`, `signoff/cancan_sde_1200_eco2.toml`); `SIGNOFF_ARGS`, `SIGNOFF_ECO1_ARGS`, `SIGNOFF_1200_ARGS`, `SIGNOFF_SPARES_ARGS` and `SIGNOFF_ECO2_ARGS` (`--record`, `--release`) are passed on. The five groups of own checks run one after the other even under `make -j`, since they share stages; the five sign-off runs go three at a time at five threads each (`SIGNOFF_SIDE_BY_SIDE`, `SIGNOFF_CORES`), a run starting when one ends, and the peak of the memory in use is reported |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
 inputs changes. With `LAYOUT_AS_BUILT=1` no stage has a rule, so a check
@@ -425,7 +429,90 @@ Open in release 2.1, beside the earlier releases' items:
 - Four sign-off runs side by side at three threads each can exceed the
   machine's 47 GB when their routing checks overlap: release 1.0's ended in
   an error so in run 036 and passed when run again alone
-  (`make signoff-run`). Run 034 passed at four side by side.
+  (`make signoff-run`). Run 034 passed at four side by side. Closed in
+  release 2.2: `make signoff` runs the sign-offs three at a time, and run
+  038 passed all five in one go with a peak of 35.6 GiB.
+
+## Release 2.2
+
+Release 2.2 is ECO 2, the discard flag: STATUS bit 10, `err_drop`, is set
+at every `clk` edge at which the input stage takes a beat and discards it
+because no run is open (the interface, Malformed input), and is written 1
+to clear. It is made as a metal-only ECO on release 2.1's routed database:
+every cell, filler and pin stays where the base has it, and only wires and
+vias change. Releases 1.0 to 2.1 stay as they are beside it: `make signoff`
+rebuilds them with their record checks passing, and release 2.1's final DEF
+and netlist equal its release build's (`make release-2.1-unchanged`, with a
+bad input), before the ECO runs on them.
+
+![ECO 2](runs/cancan_sde_1200_eco2.png)
+
+The picture shows the macros, the ten spares that the ECO uses and every
+net that they join (run 037): the set term in cluster c37 beside the input
+stage, the flag in c62, the write and read strobes in c03 beside the
+STATUS decode, and the gate on the read data register's load term in c23.
+
+| ECO 2 | figure |
+|---|---|
+| change | the RTL patch `eco/discard_flag_rtl.patch` on release 1.1's RTL; at gate level `eco/discard_flag.list`, derived from the patched RTL's synthesis and written in the base's nets |
+| spares used | 9 gates and 1 flop: NAND2x2 `spare_c37_nand0` (set term); OR2x2 `spare_c03_or0`, NOR2x2 `spare_c03_nor0`, NAND2x2 `spare_c03_nand0` (write and read strobes, read term); INVx2 `spare_c62_inv0`, AND2x2 `spare_c62_and0`, OAI21x1 `spare_c62_oai0`, NAND2x2 `spare_c62_nand0` and SDFHx1 `spare_c62_ff1` (the flag, stored true, read through the inverter); AND2x2 `spare_c23_and0` (joins the load term) |
+| spare flop | `spare_c62_ff1`, 11.8, 7.4 and 4.5 ps after the mean clock arrival at SS, TT and FF, chosen from the base's arrivals before the first ECO run; it keeps its scan link (chain 1) |
+| spares left | 1,486 of 1,496; the hub's band keeps 0.2 um of reach slack (its nearest free AND2 29.8 um from a logic cell, against 30 um), every other area as on the base (`make eco2-spare-check`) |
+| nets | 22 touched and 1 more moved by the router, 23 counted by sign-off against a ceiling of 60 set from the list; 0 cells added, removed, resized or moved |
+| cost on the tapped paths | `u_input.ready_q` +43.4 to +22.3 ps at SS through the input stage's accept; a table clock gate's enable +146.6 to +81.2 ps through the STATUS write strobe; hold at FF +15.9 ps at the least on the new paths; the design's worst setup +20.4 ps at SS and hold +11.9 ps at FF unchanged (the plan, section ECO 2) |
+
+The bench gains two tests, `dropflag` and `dropcross`, which run with the
+existing `malformed` test as the discard run (sign-off takes twelve bench
+runs at most), and the workload and stall runs end with `err_drop` 0. The
+13 own mutants of the flag's logic are all killed, the read term after the
+hold select among them, and an equivalent rewrite survives
+(`make eco2-mutants`, `make eco2-mutants-bad`).
+
+Release 2.2 is built from commit 32d0b02. `make signoff` from a clean
+checkout of it (run 038) built all five levels, ran every own check, and
+gave SIGNOFF PASS for `cancan_sde`, `cancan_sde_eco1`, `cancan_sde_1200`,
+`cancan_sde_1200_spares` and `cancan_sde_1200_eco2` in one go, with the
+record checks of releases 1.0 to 2.1 unchanged and ECO 2's figures recorded
+in `runs/signoff.csv`. The five sign-off runs went three at a time at five threads each, a run starting when one ended; the whole run took 93.9 minutes, and the memory in use peaked at 35.6 GiB of 47 during the first three runs' routing checks (design review, row D2). The release run on the same build,
+run 039 (`signoff run signoff/cancan_sde_1200_eco2.toml --release`),
+gave SIGNOFF PASS with the record check 18 of 18 and nothing open. The
+views come from `make eco2-views` into `build/g1200e/views` and pass
+`make eco2-views-check`, `make eco2-lef-check` and `make eco2-lef-pins`.
+
+What changes for the top: STATUS bit 10 for firmware, and the Liberty
+models; the LEF, pins, straps, port budgets and base layers equal release
+2.1's (integration notes, section Release 2.2).
+
+Closed in release 2.2: the interface rows, the plan section and review rows
+D1 to D5 with their tests and runs; the RTL, bench and model patches with
+the own mutants; the metal-only ECO, with the flop chosen from its
+arrivals, no cell changed and every endpoint non-negative in both modes;
+every own check on the ECO with its bad input; the four-state check now
+also reads CTRL, STATUS and LLRCFG over the bus after reset and passes on
+the RTL and final netlist of every release (run 038); SIGNOFF PASS for all five
+configurations in one clean-checkout run; the release 2.1 findings (the
+slack-class table regenerated on the base of record, the global-route
+overflow areas in run 037).
+
+Open in release 2.2, beside the earlier releases' items:
+
+- The taps into the input stage cost 21 and 16 ps on `u_input.ready_q`,
+  whose paths through them had 43 and 42 ps, below the 50 ps that the
+  plan's cost table asks behind a weak driver near the tight paths; they
+  keep about 22 ps, near the design's worst (+20.4 ps). A later fix there
+  finds less room.
+- The read strobe's NOR2 sits 20.9 um from its INVx1 driver, which costs
+  65 ps on a table clock gate's enable (146.6 to 81.2 ps at SS).
+- The hub's band keeps 0.2 um of reach slack for its AND2 spares after the
+  ECO took one.
+- The used spares stay free of `dont_touch`, since they are logic now; the
+  tie nets of their clusters have it back.
+- The equivalence job needs a hint that names the spare flop as the
+  holder of `err_drop`, since no synthesis stage names it; without the
+  hint it ends with no answer, and the checker takes nothing in hints as
+  proved.
+- The bench's `malformed` test runs inside the discard run, not as a run of
+  its own.
 
 ## RTL freeze
 
