@@ -1195,7 +1195,7 @@ on the base.
 What the ECO leaves
 ~~~~~~~~~~~~~~~~~~~
 
-The fix uses three of c03's gates, five of c62's and its second flop, one
+The fix uses three of c03's gates, four of c62's and its second flop, one
 NAND2 of c37 and one AND2 of c23, and the four clusters keep the rest. The
 spare check on the ECO's database lists the used spares as used and gives
 the reach that is left for a next fix (``make eco2-spare-check``). A later
