@@ -1007,7 +1007,8 @@ must not reach ``ack_rdata`` after its hold select (row D1), where a
 discard would change a word that is crossing to ``hclk``. In the base the
 load select and the read word are merged into the register's input gate,
 so the ECO gates the term with the read strobe and joins it to the load
-term ``_42856_``, which is zero whenever the register holds.
+term, which is zero whenever the register holds (its inverse ``_42856_`` is
+then one, and the new AND2 passes it unchanged).
 
 The change
 ~~~~~~~~~~
