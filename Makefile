@@ -332,5 +332,7 @@ include eco/eco1.mk
 include grade/grade.mk
 include spares/spares.mk
 include eco/eco2.mk
+include compact/compact.mk
+include compact/regions.mk
 include ci.mk
 include tools/sim.mk

@@ -1,0 +1,140 @@
+# The compact derivative (release 3.0): release 2.2's function, implemented
+# anew at 833 ps in a slot of 400.41 x 70.20 um, as a production base with
+# spare cells. Releases 1.0 to 2.2 keep their files and stages; the
+# derivative has its own sources, synthesis, settings, stages and build
+# folder.
+
+C_VARIANT := g1200c
+C_DIR ?= $(CURDIR)/build/g1200c
+C_SRC := $(C_DIR)/src
+C_FLOW_DIR := $(C_DIR)/flow
+C_RESULTS := $(C_FLOW_DIR)/results/asap7/cancan_sde/$(C_VARIANT)
+C_REPORTS := $(C_FLOW_DIR)/reports/asap7/cancan_sde/$(C_VARIANT)
+C_STAMPS := $(C_DIR)/stamps
+
+C_FUNC_SDC := $(G_FUNC_SDC)
+C_SHIFT_SDC := $(G_SHIFT_SDC)
+C_SDC_FILES := $(G_SDC_FILES)
+C_OUTLINE := compact/outline.mk
+
+# Release 1.0's RTL and bench with the LLR scaling patches and then the
+# discard flag patches, in this order: the sources that release 2.2 built
+C_PATCHES := eco/llr_scaling_rtl.patch eco/llr_scaling_tb.patch eco/discard_flag_rtl.patch eco/discard_flag_tb.patch
+C_RTL_FILES = $(addprefix $(C_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+
+C_SYNTH_DIR := $(C_DIR)/synth
+C_SYNTH_NETLIST := $(C_SYNTH_DIR)/cancan_sde.v
+
+include tools/compact.mk
+
+.PHONY: compact-sources compact-sources-equal compact-sources-equal-bad compact-synth
+.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-eco compact-final
+
+# Patched sources
+# A patch that no longer applies exactly stops the build.
+compact-sources: $(C_SRC)/applied
+
+$(C_SRC)/applied: $(C_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*)
+	rm -rf $(C_SRC)
+	mkdir -p $(C_SRC)
+	cp -r rtl tb $(C_SRC)/
+	for patch in $(C_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C_SRC) < $$patch || exit 1; done
+	sha256sum $(C_PATCHES) > $@
+
+# The derivative's sources equal release 2.2's, file by file. The bad input
+# applies the LLR scaling patch a second time, which must stop.
+compact-sources-equal: $(C_SRC)/applied $(E_SRC)/applied
+	diff -r -x applied $(E_SRC) $(C_SRC)
+	@echo "compact-sources-equal: the derivative's RTL and bench equal release 2.2's"
+
+compact-sources-equal-bad: $(C_SRC)/applied
+	@rm -rf $(C_DIR)/src_bad
+	@cp -r $(C_SRC) $(C_DIR)/src_bad
+	@! patch -p1 --fuzz=0 --forward --no-backup-if-mismatch -d $(C_DIR)/src_bad < eco/llr_scaling_rtl.patch > $(C_DIR)/src_bad.log 2>&1
+	@grep -q "previously applied" $(C_DIR)/src_bad.log
+	@echo "compact-sources-equal-bad: the LLR scaling patch does not apply twice, as it must not"
+
+# Content stamps, as for release 1.0's stages: a stamp is rewritten only when
+# the content of one of its stage's inputs changes.
+$(C_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(strip $(C_STAGE_INPUTS))" || { echo "no inputs for stage $*"; exit 1; }
+	@sha256sum $(C_STAGE_INPUTS) | sed 's| $(CURDIR)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+C_FLOW_SHARED := compact/config.mk $(C_OUTLINE)
+C_SPARE_FILES := spares/plan.tcl spares/insert.tcl spares/sites.py
+$(C_STAMPS)/synth.sha: C_STAGE_INPUTS = $(C_SRC)/applied $(C_SDC_FILES) $(G_SYNTH_SCRIPT) tools/tools.mk tools/grade.mk tools/compact.mk
+$(C_STAMPS)/synth.sha: $(C_SRC)/applied
+$(C_STAMPS)/floorplan.sha: C_STAGE_INPUTS = $(C_SYNTH_NETLIST) $(C_FLOW_SHARED) $(C_SDC_FILES) compact/floorplan.tcl compact/host_region.tcl flow/scan_swap.tcl compact/pdn.tcl
+$(C_STAMPS)/floorplan.sha: $(C_SYNTH_NETLIST)
+$(C_STAMPS)/place.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) compact/pins.tcl grade/pins_release_1_0.tcl flow/scan_stitch.tcl $(C_SPARE_FILES)
+$(C_STAMPS)/cts.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) flow/cts.tcl grade/cts_finish.tcl flow/scan_restitch.tcl
+$(C_STAMPS)/grt.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) flow/route.tcl
+$(C_STAMPS)/eco.sha: C_STAGE_INPUTS = spares/eco.tcl flow/route.tcl compact/config.mk $(C_SDC_FILES) tools/compact.mk
+
+ifndef LAYOUT_AS_BUILT
+
+# Synthesis at 833 ps with the grade's script. err_drop is an ordinary
+# register here.
+compact-synth: $(C_SYNTH_NETLIST)
+
+$(C_SYNTH_NETLIST): $(C_STAMPS)/synth.sha
+	rm -rf $(C_SYNTH_DIR).new
+	mkdir -p $(C_SYNTH_DIR).new
+	@echo "synthesis of the derivative, log in $(C_SYNTH_DIR)/synth.log"
+	@$(call c_synth_run,$(C_SYNTH_DIR).new)
+	rm -rf $(C_SYNTH_DIR)
+	mv $(C_SYNTH_DIR).new $(C_SYNTH_DIR)
+
+compact-floorplan: $(C_RESULTS)/2_floorplan.odb
+
+$(C_RESULTS)/2_floorplan.odb: $(C_STAMPS)/floorplan.sha
+	mkdir -p $(C_RESULTS)
+	cp $(C_SYNTH_NETLIST) $(C_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/$(C_FUNC_SDC)" > $(C_RESULTS)/1_2_yosys.sdc
+	$(C_ORFS) do-1_synth do-floorplan
+
+compact-place: $(C_RESULTS)/3_place.odb
+
+$(C_RESULTS)/3_place.odb: $(C_RESULTS)/2_floorplan.odb $(C_STAMPS)/place.sha
+	$(C_ORFS) do-place do-3_6_place_repair_timing
+	cp $(C_RESULTS)/3_6_place_repair_timing.odb $@
+
+compact-cts: $(C_RESULTS)/4_cts.odb
+
+$(C_RESULTS)/4_cts.odb: $(C_RESULTS)/3_place.odb $(C_STAMPS)/cts.sha
+	$(C_ORFS) do-cts
+
+compact-grt: $(C_RESULTS)/5_1_grt.odb
+compact-route: $(C_RESULTS)/5_3_fillcell.odb
+
+$(C_RESULTS)/5_1_grt.odb: $(C_RESULTS)/4_cts.odb $(C_STAMPS)/grt.sha
+	$(C_ORFS) do-5_1_grt
+
+$(C_RESULTS)/5_3_fillcell.odb: $(C_RESULTS)/5_1_grt.odb
+	$(C_ORFS) do-5_2_route do-5_3_fillcell
+
+# The last setup and hold misses, repaired on the routed database under the
+# grade's constraints, with hold to the flow's margin
+C_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' compact/config.mk)
+compact-eco: $(C_RESULTS)/5_route.odb
+
+$(C_RESULTS)/5_route.odb: $(C_RESULTS)/5_3_fillcell.odb $(C_STAMPS)/eco.sha
+	mkdir -p $(C_REPORTS)
+	$(call c_eco_run,$<,$@) > $(C_REPORTS)/eco.log 2>&1 || { tail -20 $(C_REPORTS)/eco.log; exit 1; }
+	@grep "^ECO" $(C_REPORTS)/eco.log
+	@touch $@
+	cp $(C_RESULTS)/5_1_grt.sdc $(C_RESULTS)/5_route.sdc
+
+compact-final: $(C_RESULTS)/6_final.gds
+
+$(C_RESULTS)/6_final.odb: $(C_RESULTS)/5_route.odb
+	$(C_ORFS) do-finish
+
+$(C_RESULTS)/6_final.gds: $(C_RESULTS)/6_final.odb
+	$(C_ORFS) do-gds
+
+$(C_RESULTS)/6_final.v $(C_RESULTS)/6_final.spef: $(C_RESULTS)/6_final.odb
+
+endif
