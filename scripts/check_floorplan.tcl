@@ -30,6 +30,32 @@ proc setting {name} {
     if {[dict exists $settings $name]} { dict get $settings $name } else { return "" }
 }
 
+# Slot
+# A level built in a fixed slot sets CANCAN_SLOT_ROWS in its outline. Its
+# die and core are then held to the slot's settings in place of the 5:1
+# strip at 54%.
+set outline {}
+foreach line [split [read_text $::env(OUTLINE)] \n] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+        dict set outline $name $value
+    }
+}
+set slot [dict exists $outline CANCAN_SLOT_ROWS]
+proc outline_setting {name} {
+    global outline
+    if {[dict exists $outline $name]} { dict get $outline $name } else { return "" }
+}
+
+# A box setting in database units, or nothing if it is not four numbers
+proc outline_box {name} {
+    set values [outline_setting $name]
+    if {[catch {llength $values} count] || $count != 4} { return {} }
+    foreach value $values {
+        if {![string is double -strict $value]} { return {} }
+    }
+    lmap value $values { ord::microns_to_dbu $value }
+}
+
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
@@ -43,13 +69,37 @@ set core_height [um [$core dy]]
 
 # Outline
 # The core holds the first synthesis' cells and macros at 54%, as a 5:1 strip.
-if {![regexp {cell area ([0-9.]+) um2, macro area ([0-9.]+) um2} [read_text $::env(OUTLINE)] -> cell_area macro_area]} {
-    error "check_floorplan: no areas in $::env(OUTLINE)"
+if {!$slot} {
+    if {![regexp {cell area ([0-9.]+) um2, macro area ([0-9.]+) um2} [read_text $::env(OUTLINE)] -> cell_area macro_area]} {
+        error "check_floorplan: no areas in $::env(OUTLINE)"
+    }
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+    check [expr {abs($utilization - 54.0) <= 1.0}] [format "utilization of the first synthesis %.1f%% (54%%)" $utilization]
+    set aspect [expr {$core_width / $core_height}]
+    check [expr {abs($aspect - 5.0) <= 0.05}] [format "core %.2f x %.2f um, aspect %.3f (5)" $core_width $core_height $aspect]
+} else {
+    # Die and core equal to the slot's settings to the database unit
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    lassign [outline_box DIE_AREA] x0 y0 x1 y1
+    check [expr {$x0 ne "" && [$die xMin] == $x0 && [$die yMin] == $y0 && [$die xMax] == $x1}] \
+        [format "die origin (%.3f, %.3f) um, width %.3f um (DIE_AREA %s)" [um [$die xMin]] [um [$die yMin]] [um [$die dx]] [outline_setting DIE_AREA]]
+    check [expr {$y0 ne "" && [$die yMin] == $y0 && [$die yMax] == $y1}] \
+        [format "die height %.3f um (DIE_AREA %s)" [um [$die dy]] [outline_setting DIE_AREA]]
+    set slot_rows [outline_setting CANCAN_SLOT_ROWS]
+    check [expr {[string is integer -strict $slot_rows] && [$die dy] == $slot_rows * $row_height}] \
+        [format "die height %.2f rows of %.3f um (CANCAN_SLOT_ROWS %s)" [expr {double([$die dy]) / $row_height}] [um $row_height] $slot_rows]
+    set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    check [expr {[outline_box CORE_AREA] eq $core_box}] \
+        [format "core %.3f %.3f %.3f %.3f um (CORE_AREA %s)" {*}[lmap value $core_box { um $value }] [outline_setting CORE_AREA]]
+
+    # Rows split around the macros' halos, so they are counted by height.
+    set row_ys [lsort -integer -unique [lmap row [$block getRows] { lindex [$row getOrigin] 1 }]]
+    set core_rows [expr {[$core dy] / $row_height}]
+    check [expr {[llength $row_ys] == $core_rows && [lindex $row_ys 0] == [$core yMin] && [lindex $row_ys end] + $row_height == [$core yMax]}] \
+        "[llength $row_ys] rows from the core's south edge to its north edge ($core_rows)"
+    set lane0_gap [outline_setting CANCAN_LANE0_GAP]
+    check [expr {[string is double -strict $lane0_gap] && $lane0_gap >= 15.0}] "lane 0 gap $lane0_gap um (CANCAN_LANE0_GAP, 15 at least)"
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {abs($utilization - 54.0) <= 1.0}] [format "utilization of the first synthesis %.1f%% (54%%)" $utilization]
-set aspect [expr {$core_width / $core_height}]
-check [expr {abs($aspect - 5.0) <= 0.05}] [format "core %.2f x %.2f um, aspect %.3f (5)" $core_width $core_height $aspect]
 
 set placed_area 0.0
 foreach inst [$block getInsts] {
@@ -97,6 +147,12 @@ foreach inst $macros {
 # edge. Two line buffers may share one channel, but the two SRAMs of a lane
 # face each other across 30 um, which also holds the staging and capture
 # registers.
+# In a slot the west column takes part of lane 0's gap, so lane 0's pair
+# needs the 15 um of any pin edge.
+proc lane_of {inst} {
+    if {[regexp {lane\D{0,2}(\d)} [$inst getName] -> lane]} { return $lane }
+    return ""
+}
 foreach inst $macros {
     set box [$inst getBBox]
     set east [expr {[$inst getOrient] eq "MY"}]
@@ -112,7 +168,8 @@ foreach inst $macros {
             set space $gap
             set facing [expr {([$other getOrient] eq "MY") != $east}]
             set lane_pair [expr {[[$inst getMaster] getName] eq "fakeram7_64x256" && [[$other getMaster] getName] eq "fakeram7_64x256"}]
-            set needed [expr {$facing && $lane_pair ? 30.0 : 15.0}]
+            set narrow [expr {$slot && [lane_of $inst] eq "0"}]
+            set needed [expr {$facing && $lane_pair && !$narrow ? 30.0 : 15.0}]
         }
     }
     check [expr {[um $space] >= $needed}] [format "%s pin channel %.2f um (%.0f)" [$inst getName] [um $space] $needed]
@@ -314,6 +371,9 @@ set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
 check [expr {$cells > 0 && $share <= 32.0}] [format "SLVT %.1f%% of %d cells (32%% at most)" $share $cells]
 
 # Layers
+if {$slot} {
+    check [expr {[setting MIN_ROUTING_LAYER] eq "M2"}] "signal routing from [setting MIN_ROUTING_LAYER] (M2)"
+}
 check [expr {[setting MAX_ROUTING_LAYER] eq "M7"}] "signal routing up to [setting MAX_ROUTING_LAYER] (M7)"
 set supply_layers {}
 set pin_layers {}
