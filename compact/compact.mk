@@ -138,3 +138,5 @@ $(C_RESULTS)/6_final.gds: $(C_RESULTS)/6_final.odb
 $(C_RESULTS)/6_final.v $(C_RESULTS)/6_final.spef: $(C_RESULTS)/6_final.odb
 
 endif
+
+include compact/checks.mk

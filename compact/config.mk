@@ -47,7 +47,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The slot leaves 15,654 um2 for about 7,300 um2 of cells after repair, 47%,
+# and no region may end denser than the base's densest (54% routed), so the
+# placer's target sits just above the mean.
+export PLACE_DENSITY = 0.55
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -60,6 +63,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/spares/insert.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/grade/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CANCAN_CHAIN_END = west
 export CANCAN_SDC_FILE = $(PROJECT_DIR)/constraints/cancan_sde_1200_func.sdc
 
 # Routing layers

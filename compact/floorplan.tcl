@@ -71,12 +71,14 @@ proc put {name x orientation} {
     puts [format "  %-3s %7.2f  %s" $orientation $x $name]
 }
 
-set channel [expr {($hub_width - 3 * $buffer_width) / 2.0}]
-puts [format "Floorplan: west column %.2f um, lane 0 %.2f um (gap %.2f), lanes 1 and 2 %.2f um (gap %.2f), hub channels %.2f um" \
-    $west_width $lane0_width $lane0_gap $lane_width [expr {$lane_width - 2 * $sram_width}] $channel]
+set channel $::env(CANCAN_HUB_CHANNEL0)
+set host_channel [expr {$hub_width - 3 * $buffer_width - $channel}]
+puts [format "Floorplan: west column %.2f um, lane 0 %.2f um (gap %.2f), lanes 1 and 2 %.2f um (gap %.2f), hub channels %.2f and %.2f um" \
+    $west_width $lane0_width $lane0_gap $lane_width [expr {$lane_width - 2 * $sram_width}] $channel $host_channel]
 
-# Hub: two line buffers with their pins facing the channel between them, the
-# third with its pins facing the channel at the hub's east end
+# Hub: two line buffers with their pins facing the channel between them,
+# which holds the input stage, the third with its pins facing the channel at
+# the hub's east end
 put [lindex $line_buffers 0] $hub_x0 MY
 put [lindex $line_buffers 1] [expr {$hub_x0 + $buffer_width + $channel}] R0
 put [lindex $line_buffers 2] [expr {$hub_x0 + 2 * $buffer_width + $channel}] MY
@@ -87,5 +89,39 @@ foreach lane {0 1 2} {
     put [dict get $lane_srams $lane lo] [lindex $lane_x0 $lane] MY
     put [dict get $lane_srams $lane hi] [expr {[lindex $lane_x1 $lane] - $sram_width}] R0
 }
+
+# Channel mouths
+# Every wire between a pin channel and the band below it passes the mouth,
+# where the macros on either side leave M2 to M4 no room above the band, and
+# global routing ran over capacity there first. Global placement keeps the
+# cells around each mouth below a density of their own. The blockages are
+# soft, because the tap cells under them are fixed.
+set mouth_depth $::env(CANCAN_MOUTH_DEPTH)
+set mouth_density $::env(CANCAN_MOUTH_DENSITY)
+proc bbox_um {name} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+set mouths {}
+lassign [bbox_um [lindex $line_buffers 0]] - buffer_y0 buffer0_x1
+lassign [bbox_um [lindex $line_buffers 1]] buffer1_x0
+lassign [bbox_um [lindex $line_buffers 2]] - - buffer2_x1
+lappend mouths [list $buffer0_x1 $buffer1_x0 $buffer_y0]
+lappend mouths [list $buffer2_x1 $lane1_x0 $buffer_y0]
+foreach lane {0 1 2} {
+    lassign [bbox_um [dict get $lane_srams $lane lo]] - sram_y0 low_x1
+    lassign [bbox_um [dict get $lane_srams $lane hi]] high_x0
+    lappend mouths [list $low_x1 $high_x0 $sram_y0]
+}
+if {$mouth_density >= 100} { set mouths {} }
+foreach mouth $mouths {
+    lassign $mouth x0 x1 y
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$x0 - $mouth_depth}]] \
+        [ord::microns_to_dbu [expr {$y - $mouth_depth}]] [ord::microns_to_dbu [expr {$x1 + $mouth_depth}]] \
+        [ord::microns_to_dbu [expr {$y + $mouth_depth}]]]
+    $blockage setMaxDensity $mouth_density
+    $blockage setSoft
+}
+puts [format "Channel mouths: %d, %.1f um around each, cells to %s%%" [llength $mouths] $mouth_depth $mouth_density]
 
 source [file join [file dirname [info script]] host_region.tcl]

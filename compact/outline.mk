@@ -8,10 +8,16 @@ export DIE_AREA = 0 0 400.410 70.200
 export CORE_AREA = 1.080 1.080 399.330 69.120
 
 # Columns, from west to east, in um
-# The west column takes the host's registers and read multiplexer as well
-# as the AHB slave, so it grows into lane 0's gap, which keeps the 15 um
-# channel that the pin edges of its two SRAMs need. The hub keeps its width,
-# and lanes 1 and 2 share what is left.
-export CANCAN_WEST_WIDTH = 36.0
-export CANCAN_LANE0_GAP = 15.25
-export CANCAN_HUB_WIDTH = 85.0
+# The host's registers, the read multiplexer in front of ack_rdata and the
+# lane fronts' table lookups sit in the hub's east channel, which grows by
+# what the west column gives up. Release 2.1's west column held 12 um2 of
+# cells. The lanes and the hub's input channel keep release 2.1's widths.
+export CANCAN_WEST_WIDTH = 6.0
+export CANCAN_LANE0_GAP = 31.25
+export CANCAN_HUB_WIDTH = 99.0
+export CANCAN_HUB_CHANNEL0 = 17.42
+export CANCAN_HOST_COLUMN = hub_east
+export CANCAN_TABLE_BOX = column
+export CANCAN_SLAVE_WEST = 0
+export CANCAN_MOUTH_DEPTH = 4.0
+export CANCAN_MOUTH_DENSITY = 100

@@ -201,6 +201,35 @@ set old_lengths [lmap chain $traced { llength [lindex $chain 0] }]
 set clk_flops [concat {*}[lmap chain [lrange $traced 0 6] { lindex $chain 0 }]]
 set hclk_flops [lindex $traced 7 0]
 set chains [cut_chains [leaf_order [stitch_units $clk_flops]] 7]
+
+# Chain ends by the west edge
+# With CANCAN_CHAIN_END set to west, every clk chain ends on one of the flops
+# nearest the west edge, where the scan_out pins are. Sign-off holds
+# scan_out low in func mode, but the flow times the path from the last flop
+# to scan_out at the func port budget, and from the east end of a lower strip
+# that path missed it by up to 97 ps. The long link back west then runs
+# from flop to flop, inside a whole cycle.
+if {[info exists ::env(CANCAN_CHAIN_END)] && $::env(CANCAN_CHAIN_END) eq "west"} {
+    set by_x [lsort -integer -command {apply {{a b} {
+        expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} [concat {*}$chains]]
+    set ends {}
+    foreach inst $by_x {
+        if {[string match *sync.u_* [$inst getName]]} continue
+        lappend ends $inst
+        if {[llength $ends] == [llength $chains]} break
+    }
+    set ended {}
+    foreach flops $chains end $ends {
+        set kept {}
+        foreach inst $flops {
+            if {[lsearch -exact $ends $inst] < 0} { lappend kept $inst }
+        }
+        lappend ended [concat $kept [list $end]]
+    }
+    set chains $ended
+    puts "Scan restitch: the clk chains end on the flops at x [join [lmap inst $ends { format %.1f [ord::dbu_to_microns [lindex [$inst getLocation] 0]] }] {, }] um"
+}
 lappend chains [concat {*}[leaf_order [stitch_units $hclk_flops]]]
 
 set shared 0
