@@ -17,5 +17,5 @@ C_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 c_eco_run = ROUTED_ODB=$(1) ECO_ODB=$(2) SDC_FILE=$(C_FUNC_SDC) SCAN_FREE=1 HOLD_MARGIN=$(C_HOLD_MARGIN) \
   SLOW_LIBS="$(call corner_libs,SS)" FAST_LIBS="$(call corner_libs,FF)" \
   RC_FILE=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  ROUTE_TCL=flow/route.tcl REPORTS_DIR=$(C_REPORTS) \
+  ROUTE_TCL=compact/route.tcl REPORTS_DIR=$(C_REPORTS) \
   $(LAYPNR) -no_init -threads $(C_THREADS) -exit spares/eco.tcl
