@@ -66,12 +66,12 @@ C_FLOW_SHARED := compact/config.mk $(C_OUTLINE)
 C_SPARE_FILES := spares/plan.tcl spares/insert.tcl spares/sites.py
 $(C_STAMPS)/synth.sha: C_STAGE_INPUTS = $(C_SRC)/applied $(C_SDC_FILES) $(G_SYNTH_SCRIPT) tools/tools.mk tools/grade.mk tools/compact.mk
 $(C_STAMPS)/synth.sha: $(C_SRC)/applied
-$(C_STAMPS)/floorplan.sha: C_STAGE_INPUTS = $(C_SYNTH_NETLIST) $(C_FLOW_SHARED) $(C_SDC_FILES) compact/floorplan.tcl compact/host_region.tcl flow/scan_swap.tcl compact/pdn.tcl
+$(C_STAMPS)/floorplan.sha: C_STAGE_INPUTS = $(C_SYNTH_NETLIST) $(C_FLOW_SHARED) $(C_SDC_FILES) compact/floorplan.tcl compact/slave_region.tcl flow/scan_swap.tcl compact/pdn.tcl
 $(C_STAMPS)/floorplan.sha: $(C_SYNTH_NETLIST)
 $(C_STAMPS)/place.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) compact/pins.tcl grade/pins_release_1_0.tcl flow/scan_stitch.tcl $(C_SPARE_FILES)
 $(C_STAMPS)/cts.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) flow/cts.tcl grade/cts_finish.tcl flow/scan_restitch.tcl
-$(C_STAMPS)/grt.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) flow/route.tcl
-$(C_STAMPS)/eco.sha: C_STAGE_INPUTS = spares/eco.tcl flow/route.tcl compact/config.mk $(C_SDC_FILES) tools/compact.mk
+$(C_STAMPS)/grt.sha: C_STAGE_INPUTS = $(C_FLOW_SHARED) compact/route.tcl
+$(C_STAMPS)/eco.sha: C_STAGE_INPUTS = spares/eco.tcl compact/route.tcl compact/config.mk $(C_SDC_FILES) tools/compact.mk
 
 ifndef LAYOUT_AS_BUILT
 

@@ -1,8 +1,7 @@
 # OpenROAD-flow-scripts settings of the compact derivative of the 1.2 GHz grade
 #
 # The production base's settings (spares/config.mk) in the derivative's slot:
-# its own outline, columns, pins and grid, and the host's registers in the
-# west column.
+# its own outline, columns, pins, channel mouths and routing reserve.
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
@@ -30,8 +29,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-# The slot and its columns; the host's registers and read multiplexer are
-# held to the west column.
+# The slot, its columns and the channel mouths, with the AHB slave held to
+# the west column.
 include $(PROJECT_DIR)/compact/outline.mk
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/compact/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -63,6 +62,7 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/spares/insert.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/grade/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Every clk chain ends by the west edge (flow/scan_restitch.tcl).
 export CANCAN_CHAIN_END = west
 export CANCAN_SDC_FILE = $(PROJECT_DIR)/constraints/cancan_sde_1200_func.sdc
 
@@ -71,7 +71,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/compact/route.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final.tcl

@@ -124,4 +124,4 @@ foreach mouth $mouths {
 }
 puts [format "Channel mouths: %d, %.1f um around each, cells to %s%%" [llength $mouths] $mouth_depth $mouth_density]
 
-source [file join [file dirname [info script]] host_region.tcl]
+source [file join [file dirname [info script]] slave_region.tcl]

@@ -8,16 +8,17 @@ export DIE_AREA = 0 0 400.410 70.200
 export CORE_AREA = 1.080 1.080 399.330 69.120
 
 # Columns, from west to east, in um
-# The host's registers, the read multiplexer in front of ack_rdata and the
-# lane fronts' table lookups sit in the hub's east channel, which grows by
-# what the west column gives up. Release 2.1's west column held 12 um2 of
-# cells. The lanes and the hub's input channel keep release 2.1's widths.
+# Release 2.1's west column held 12 um2 of cells in its 20 um, so 14 um of
+# it go to the hub's east channel, between the third line buffer and lane 1.
+# The host's registers, the read multiplexer and the lane fronts spread there
+# from the band under the line buffers, which is 11.6 um lower than on the
+# base. The lanes and the hub's input channel keep release 2.1's widths.
 export CANCAN_WEST_WIDTH = 6.0
 export CANCAN_LANE0_GAP = 31.25
 export CANCAN_HUB_WIDTH = 99.0
 export CANCAN_HUB_CHANNEL0 = 17.42
-export CANCAN_HOST_COLUMN = hub_east
-export CANCAN_TABLE_BOX = column
-export CANCAN_SLAVE_WEST = 0
+
+# Channel mouths: the cells within this distance of a pin channel's mouth,
+# in um, and their density at most, in percent
 export CANCAN_MOUTH_DEPTH = 4.0
-export CANCAN_MOUTH_DENSITY = 100
+export CANCAN_MOUTH_DENSITY = 40
