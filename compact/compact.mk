@@ -63,7 +63,7 @@ $(C_STAMPS)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 C_FLOW_SHARED := compact/config.mk $(C_OUTLINE)
-C_SPARE_FILES := spares/plan.tcl spares/insert.tcl spares/sites.py
+C_SPARE_FILES := compact/detail_place.tcl spares/plan.tcl spares/insert.tcl spares/sites.py
 $(C_STAMPS)/synth.sha: C_STAGE_INPUTS = $(C_SRC)/applied $(C_SDC_FILES) $(G_SYNTH_SCRIPT) tools/tools.mk tools/grade.mk tools/compact.mk
 $(C_STAMPS)/synth.sha: $(C_SRC)/applied
 $(C_STAMPS)/floorplan.sha: C_STAGE_INPUTS = $(C_SYNTH_NETLIST) $(C_FLOW_SHARED) $(C_SDC_FILES) compact/floorplan.tcl compact/slave_region.tcl flow/scan_swap.tcl compact/pdn.tcl

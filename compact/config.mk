@@ -56,7 +56,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # Spare clusters, after global placement and repair, before detailed
 # placement and fill
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/spares/insert.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/compact/detail_place.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts.tcl

@@ -4,6 +4,8 @@ REGION_DIR := $(CURDIR)/build/regions
 REGION_DEF ?= $(C_RESULTS)/6_final.def
 REGION_MAX_UTILIZATION ?= 75
 BASE_SIGNOFF ?= $(CURDIR)/build/signoff_spares
+REGION_SLOT_DEF ?= $(C_RESULTS)/2_floorplan.def
+REGION_MOVE_TO ?= hub_channel_1
 REGION_LEFS = $(TECH_LEF) $(LEFS)
 
 # The layouts are read as they stand and are not prerequisites, because the
@@ -15,7 +17,7 @@ compact-region-table: scripts/region_table.py
 	@mkdir -p $(REGION_DIR)
 	python3 scripts/region_table.py table --lef $(REGION_LEFS) \
 	  --base-def $(S_RESULTS)/5_1_grt.def --guides $(S_RESULTS)/route.guide \
-	  --slot-def $(C_RESULTS)/2_floorplan.def \
+	  --slot-def $(REGION_SLOT_DEF) --move-to $(REGION_MOVE_TO) \
 	  --signoff $(BASE_SIGNOFF) --base-final $(S_RESULTS)/6_final.def \
 	  --rst $(REGION_DIR)/region_table.rst > $(REGION_DIR)/region_table.txt
 	@cat $(REGION_DIR)/region_table.txt

@@ -803,7 +803,7 @@ def measure_slot(args, library, base):
     for name in base["names"]:
         cells = base["cells"]["area"][name] - base["member_area"][name]
         demand = {layer: base["demand"][name][layer] - base["internal"][name][layer] for layer in ROUTING_LAYERS}
-        if name == "west":
+        if name == args.move_to:
             cells += base["group_area"]
             demand = {layer: demand[layer] + base["group_route"][layer] for layer in ROUTING_LAYERS}
         slot["cells"][name], slot["demand"][name] = cells, demand
@@ -822,7 +822,7 @@ def slot_table(args, base, slot):
         per_layer, total, worst = loads(slot["demand"][name], slot["capacity"][name])
         base_per_layer, base_total, base_worst = base["loads"][name]
         own_route = sum(base["internal"][name].values())
-        if name == "west":
+        if name == args.move_to:
             moves = f"in {base['group_area']:.0f} um2, {sum(base['group_route'].values()) / 1e3:.1f} mm"
         elif base["member_area"][name] or own_route:
             moves = f"out {base['member_area'][name]:.0f} um2, {own_route / 1e3:.1f} mm"
@@ -852,7 +852,7 @@ def slot_table(args, base, slot):
     x0, y0, x1, y1 = slot["layout"].core
     return Table(
         "Base and slot, each region keeping its cell area and route demand, the moving group "
-        "taken to the west column",
+        f"taken to {args.move_to}",
         ["region", "base um2", "cells um2", "base dens %", "base load %", "base worst %", "slot um2",
          "slot dens %", "slot load %", "slot worst %", "moves", "flag"],
         rows,
@@ -888,7 +888,7 @@ def drop_table(args, library, base, slot):
         row = [name, f"{power['region'][name] * 1e3:.3f}", f"{base_density * 1e6:.3f}",
                percent(drops["VDD"]["worst"][name]), percent(drops["VSS"]["worst"][name]), percent(mean)]
         if slot:
-            slot_power = power["region"][name] - power["group"][name] + (group_power if name == "west" else 0.0)
+            slot_power = power["region"][name] - power["group"][name] + (group_power if name == args.move_to else 0.0)
             slot_density = slot_power / slot["areas"][name]
             if base_density == 0:
                 raise InputError(f"no power in base region {name}, so its drop cannot be scaled")
@@ -925,7 +925,7 @@ def drop_table(args, library, base, slot):
         notes += [
             "The slot's worst drop is the base's worst of VDD and VSS in the region times the ratio of the "
             "slot's current density to the base's, with the same power per cell and the group's power moved "
-            "to the west column (the core row gives the highest region). This is a first-order scaling: the "
+            f"to {args.move_to} (the core row gives the highest region). This is a first-order scaling: the "
             "grid's pitch is the same, so the drop scales with the current that each strap collects. It "
             "ignores the shorter distance to the M8 straps, any change in the number of M8 straps, and the "
             "macros' current.",
@@ -1035,6 +1035,7 @@ def main():
     table.add_argument("--signoff", help="folder with the base's sign-off ir/ and power/")
     table.add_argument("--base-final", help="the base's final DEF, which the sign-off read")
     table.add_argument("--rst", help="also write the tables as reStructuredText to this file")
+    table.add_argument("--move-to", default="west", help="the slot region that takes the moving group, west by default")
 
     check = commands.add_parser("check", help="region densities and utilization of a derivative DEF")
     check.add_argument("--lef", nargs="+", required=True)
