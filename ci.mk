@@ -5,25 +5,27 @@ SIGNOFF_ECO1_CONFIG := signoff/cancan_sde_eco1.toml
 SIGNOFF_1200_CONFIG := signoff/cancan_sde_1200.toml
 SIGNOFF_SPARES_CONFIG := signoff/cancan_sde_1200_spares.toml
 SIGNOFF_ECO2_CONFIG := signoff/cancan_sde_1200_eco2.toml
+SIGNOFF_COMPACT_CONFIG := signoff/cancan_sde_1200_compact.toml
 SIGNOFF_CORES ?= 5
 SIGNOFF_SIDE_BY_SIDE ?= 3
 CI_CORES ?= 7
 
 .PHONY: test test-bench test-bench-eco1 test-flow test-early test-bench-grade test-flow-grade test-early-grade
 .PHONY: test-bench-spares test-flow-spares test-early-spares test-bench-eco2
+.PHONY: test-bench-compact test-flow-compact test-early-compact
 
-# The design in development is ECO 2 on the production base of the 1.2 GHz
-# grade. The ECO's patched bench with its mutants and coverage, the base's
-# bench and the base's flow run side by side, each a make of its own with
-# its log in build/. A parallel make would run the flow's stages side by
-# side too. Releases 1.0, 1.1 and 2.0 are guarded by their record checks in
-# make signoff; their parts below can still be run alone.
-TEST_PARTS := test-bench-eco2 test-bench-spares test-flow-spares
+# The design in development is the compact derivative (release 3.0), on
+# release 2.2's sources. Its bench with the mutants and coverage, and its
+# flow through placement, run side by side, each a make of its own with its
+# log in build/. A parallel make would run the flow's stages side by side
+# too. Releases 1.0 to 2.2 are guarded by their record checks in make
+# signoff; their parts below can still be run alone.
+TEST_PARTS := test-bench-compact test-flow-compact
 
 # Both parts read the patched sources, so they are made first, once.
 test:
 	@mkdir -p build
-	@$(MAKE) --no-print-directory grade-sources eco1-sources eco2-sources > build/test-sources.log 2>&1 || { cat build/test-sources.log; exit 1; }
+	@$(MAKE) --no-print-directory grade-sources eco1-sources eco2-sources compact-sources > build/test-sources.log 2>&1 || { cat build/test-sources.log; exit 1; }
 	@for part in $(TEST_PARTS); do \
 	  ( $(MAKE) --no-print-directory $$part > build/$$part.log 2>&1; echo $$? > build/$$part.status ) & \
 	done; wait
@@ -93,21 +95,44 @@ test-flow-spares: spares-place
 test-early-spares: $(S_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_SPARES_CONFIG) --early $(S_RESULTS)/3_place.def -j $(CI_CORES) --out build/signoff_early_spares
 
+# Bench, coverage and mutants of the derivative on release 2.2's patched
+# sources, which it checks equal to its own, and the own mutants of the
+# discard flag, which must all be killed while an equivalent change survives
+test-bench-compact: compact-sources eco2-sources
+	$(MAKE) --no-print-directory compact-sources-equal compact-sources-equal-bad
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_compact
+	$(MAKE) --no-print-directory eco2-mutants eco2-mutants-bad
+
+# The derivative's flow through placement, the early check, the floorplan
+# check in the slot's mode, equivalence of the netlist after global
+# placement, the stall and spare checks, each with its bad inputs
+test-flow-compact: compact-place
+	$(MAKE) --no-print-directory $(C_RESULTS)/3_place.def
+	$(MAKE) --no-print-directory test-early-compact compact-check-floorplan compact-check-floorplan-bad \
+	  compact-equivalence compact-stall-slack-placed compact-stall-slack-bad \
+	  compact-spare-check-placed compact-spare-check-bad
+
+test-early-compact: $(C_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_COMPACT_CONFIG) --early $(C_RESULTS)/3_place.def -j $(CI_CORES) --out build/signoff_early_compact
+
 # Sign-off: every stage from a clean checkout to GDS and views, release
 # 1.0's, then ECO 1's on its database, the 1.2 GHz grade's and its
-# production base's, ECO 2's on the base's database, the own checks of what
-# the sign-off command does not measure with their bad inputs, and the
-# command on all five configurations. SIGNOFF_ARGS passes --record or
-# --release to release 1.0's run, SIGNOFF_ECO1_ARGS to ECO 1's,
-# SIGNOFF_1200_ARGS to the grade's, SIGNOFF_SPARES_ARGS to the base's and
-# SIGNOFF_ECO2_ARGS to ECO 2's.
-.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares signoff-checks-eco2 release-1.0-unchanged release-1.0-unchanged-bad
+# production base's, ECO 2's on the base's database, the compact
+# derivative's, the own checks of what the sign-off command does not measure
+# with their bad inputs, and the command on all six configurations.
+# SIGNOFF_ARGS passes --record or --release to release 1.0's run,
+# SIGNOFF_ECO1_ARGS to ECO 1's, SIGNOFF_1200_ARGS to the grade's,
+# SIGNOFF_SPARES_ARGS to the base's, SIGNOFF_ECO2_ARGS to ECO 2's and
+# SIGNOFF_COMPACT_ARGS to the derivative's.
+.PHONY: signoff signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares signoff-checks-eco2 signoff-checks-compact
+.PHONY: release-1.0-unchanged release-1.0-unchanged-bad
 .PHONY: release-2.0-unchanged release-2.0-unchanged-bad release-2.1-unchanged release-2.1-unchanged-bad
 SIGNOFF_ARGS ?=
 SIGNOFF_ECO1_ARGS ?=
 SIGNOFF_1200_ARGS ?=
 SIGNOFF_SPARES_ARGS ?=
 SIGNOFF_ECO2_ARGS ?=
+SIGNOFF_COMPACT_ARGS ?=
 
 signoff-checks: final views
 	$(MAKE) --no-print-directory check-floorplan stall-slack-final skew views-check lef-check xcheck scan-shift \
@@ -193,21 +218,28 @@ signoff-checks-eco2: spares-final spares-views
 	$(MAKE) --no-print-directory eco2-final eco2-views
 	$(MAKE) --no-print-directory eco2-own-checks
 
-# The five groups of checks are recursive makes that share release 1.0's,
-# the grade's and the base's stages, so two of them side by side would build the same
-# files at once (make -j 2 signoff failed so, on a missing 1_synth.odb):
-# they run one after the other, each with the job slots it is given.
+# The compact derivative: its sources equal release 2.2's, its own checks,
+# and its LEF against release 2.1's views.
+signoff-checks-compact: compact-final compact-views spares-final spares-views
+	$(MAKE) --no-print-directory compact-sources-equal compact-sources-equal-bad
+	$(MAKE) --no-print-directory compact-own-checks
+
+# The six groups of checks are recursive makes that share release 1.0's,
+# the grade's and the base's stages, so two of them side by side would build
+# the same files at once (make -j 2 signoff failed so, on a missing
+# 1_synth.odb): they run one after the other, each with the job slots it is
+# given.
 .NOTPARALLEL: signoff
 
-# The five runs take about 10 GB each, with peaks in their routing checks,
+# The six runs take about 10 GB each, with peaks in their routing checks,
 # and four side by side once lost a routing check to the machine's 47 GB.
 # They go three at a time, each with five threads, a run starting when one
 # ends; the memory in use is sampled throughout, and its peak reported.
-.PHONY: signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares signoff-run-eco2 signoff-runs
-signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares signoff-checks-eco2
+.PHONY: signoff-run signoff-run-eco1 signoff-run-1200 signoff-run-spares signoff-run-eco2 signoff-run-compact signoff-runs
+signoff: signoff-checks signoff-checks-eco1 signoff-checks-grade signoff-checks-spares signoff-checks-eco2 signoff-checks-compact
 	@scripts/memory_peak.sh build/signoff_memory.log $(MAKE) --no-print-directory -j $(SIGNOFF_SIDE_BY_SIDE) signoff-runs
 
-signoff-runs: signoff-run-eco2 signoff-run-spares signoff-run-1200 signoff-run-eco1 signoff-run
+signoff-runs: signoff-run-compact signoff-run-eco2 signoff-run-spares signoff-run-1200 signoff-run-eco1 signoff-run
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff $(SIGNOFF_ARGS) > build/signoff.log 2>&1; \
@@ -228,3 +260,7 @@ signoff-run-spares:
 signoff-run-eco2:
 	signoff run $(SIGNOFF_ECO2_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_eco2 $(SIGNOFF_ECO2_ARGS) > build/signoff_eco2.log 2>&1; \
 	  status=$$?; tail -40 build/signoff_eco2.log; exit $$status
+
+signoff-run-compact:
+	signoff run $(SIGNOFF_COMPACT_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff_compact $(SIGNOFF_COMPACT_ARGS) > build/signoff_compact.log 2>&1; \
+	  status=$$?; tail -40 build/signoff_compact.log; exit $$status
