@@ -390,3 +390,96 @@ way. Its rows are numbered D1 onward.
        corner, before the first ECO run.
      - sign-off ``clocks`` on the ECO; the ECO record names the flop and
        its arrivals (run 037)
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (release 3.0, the grade in a slot of
+400.41 x 70.20 um) was reviewed in the same way. Its rows are numbered C1
+onward.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The host's registers and the read multiplexer of ``ack_rdata`` sit
+       in the hub's band and route at 103% of capacity on the base (x 157
+       to 161 um). The band falls from 37.6 to 26.0 um, the hub's channels
+       are at their 15 um minimum, and a 20 um west column 14.6% lower has
+       no room for them either. The plan offered these places as more room.
+     - serious
+     - The plan tables each region's cell area and route demand on the base
+       against the slot before the first run. The first floorplan moved the
+       group to a west column widened into lane 0's gap, as the review
+       proposed, and failed at global routing: the tables' 1,024 bits feed
+       the lane fronts in the hub every cycle, and 1,947 nets had to cross
+       1,365 tracks under lane 0's lo SRAM. The floorplan that stands gives
+       the west column's unused 14 um to the hub's east channel, where the
+       group spreads beside the fronts, and holds the AHB slave in a 6 um
+       west column.
+     - region table (``make compact-region-table``); run 040 with the three
+       floorplans at global routing; region check on the routed layout
+       (every region at 48% or less against the base's 54.1%); sign-off
+       ``timing`` and the stall and broadcast slack on the routed layout
+   * - C2
+     - The same power in 23% less placeable area and a grid whose widths
+       and pitches were frozen: the base's 0.80% VSS drop scales to about
+       1.04% on average and more in the lane bands, past the grid's 1.0%
+       budget.
+     - serious
+     - Only the M9 straps keep their x, width and pitch. The drop was
+       estimated region by region from the base's sign-off drop map before
+       the first run, at 0.85% at most, and M8 keeps all eight straps at
+       the same heights, so no layer below M9 was resized. Sign-off reads
+       the drop on the routed layout.
+     - region table's drop estimate (run 040); sign-off ``power`` and
+       ``ir`` at the derivative's sign-off
+   * - C3
+     - The specification's outline is 5:1, and the slot is 5.7:1. Signing
+       the derivative off under the grade's limits without saying so would
+       read as a relaxed target, and the base's floorplan check would fail
+       or be edited by hand.
+     - serious
+     - The derivative has its own locked limits (the grade's, with the die
+       no larger than release 1.0's) and its own goal of at most 28,110 um2.
+       The slot replaces 5:1 for this level alone, as the plan, the
+       integration notes and the README say. The floorplan check reads the
+       slot's settings and holds the die to them exactly.
+     - sign-off ``die_area_um2`` goal; the floorplan check and its bad
+       input with a die one row taller (``make compact-check-floorplan-bad``)
+   * - C4
+     - The first plan let the lowest outline that signs off stand after
+       three misses. A die of 261 rows overlaps the north neighbor, whose
+       pins then no longer meet the flash read path.
+     - minor
+     - The slot is fixed. Retries stay inside it, and after three misses
+       the best routed database in the slot would stand with its misses
+       listed.
+     - run 040; the LEF check of pins and supply straps against release
+       2.1 (``make compact-lef-pins``) and its bad input
+   * - C5
+     - The sources were written as release 1.1's RTL with the LLR scaling
+       and discard flag patches, which applies the LLR patch twice:
+       ``patch`` stops on a hunk applied before, or skips it unseen with
+       ``-N``.
+     - minor
+     - Release 1.0's RTL and bench with the LLR scaling and then the
+       discard flag patches, in that order, with no fuzz. The patched copy
+       equals release 2.2's sources, and applying the LLR patch once more
+       fails.
+     - ``make compact-sources-equal`` and ``compact-sources-equal-bad``;
+       sign-off ``rtl`` and ``equiv``
+   * - C6
+     - ``make signoff`` gains a sixth run of about 10 GB, and the schedule
+       and pass rule still counted five.
+     - minor
+     - Six levels, three runs at a time, one clean-checkout run passing all
+       six without a rerun, with its schedule, peak memory and wall time
+       recorded.
+     - ``make signoff`` from a clean checkout (run 042)

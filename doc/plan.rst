@@ -1213,6 +1213,301 @@ to half as many neighbours that the router moves (ECO 1's router moved 642
 for 1,229 changed nets), and room for nets that the router takes afresh
 after an access-point stop.
 
+Compact derivative: the grade in a lower strip (release 3.0)
+-------------------------------------------------------------
+
+The controller's next die gives each of its eight engines a slot of the
+same length and 260 rows in height, so release 3.0 is the grade with
+release 2.2's function in a die of 400.41 x 70.20 um (28,109 um2) in place
+of 400.41 x 81.81 um. The neighbors keep their places along the strip, so
+the length stays and every north and south pin keeps its x. It could hardly
+shrink anyway: the nine macros take 250 um of the row, and with a 15 um
+channel at every pin edge the row needs about 345 of the 398 um. The whole
+saving comes out of the height. For this level alone the slot replaces the
+specification's 5:1 outline, and it is fixed: a die one row taller overlaps
+the north neighbor, whose flash read path then no longer meets our north
+pins. A floorplan that misses a limit is tried again inside the slot, never
+in a taller one.
+
+The derivative is a new implementation from synthesis to GDS, at 833 ps,
+with spare cells as release 2.1 has them. Its sources are release 1.0's RTL
+and bench with the LLR scaling patches and then the discard flag patches,
+applied in that order with no fuzz in ``build/g1200c/src``, and
+``make compact-sources-equal`` finds them equal to the sources that release
+2.2 built. ``err_drop`` is then an ordinary register of the netlist.
+Synthesis with the grade's script gives 39,324 cells and 9 macros, 374
+cells more than the grade's 38,950 and one register more (8,719). The flag
+itself takes about ten cells; the rest comes from the input stage, whose
+``in_tuser[0]`` to ``ready_q`` path now carries the flag's set term and
+leads synthesis' estimate of the clock (42 ps short, against 21 ps for the
+grade).
+
+Outline and rows
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - die
+     - 400.41 x 81.81 um, 32,758 um2
+     - 400.41 x 70.20 um, 28,109 um2 (goal at most 28,110)
+   * - core
+     - 398.25 x 79.65 um, 295 rows
+     - 398.25 x 68.04 um, 252 rows
+   * - placeable area beside the macros
+     - 20,277 um2
+     - 15,654 um2
+   * - utilization, cells and macros
+     - 57.7% (18,296 um2 with the spares)
+     - 67.5% at the same cell area; 67.2% routed (run 040)
+   * - band under the lane SRAMs
+     - 32.8 um
+     - 21.2 um
+   * - band under the line buffers
+     - 37.6 um
+     - 26.0 um
+
+The core keeps release 1.0's margins of 1.08 um (four rows) on every side.
+The settings of the slot are in ``compact/outline.mk``, and the floorplan
+check reads them from there and holds the placed die to them exactly.
+
+Regions before the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every region of the floorplan was measured on release 2.1's placed and
+globally routed database (``make compact-region-table``): its cell area,
+and its route demand as the length of the global router's guides on M2 to
+M7 against the tracks of those layers, less the tracks under the supply
+stripes. Each region then keeps its cells and demand in the slot, apart
+from the group that moves. The group is the host's registers (the 1,372
+cells named ``u_host.u_regs``, among them the 1,280 table flops), and the
+read multiplexer in front of ``ack_rdata``, traced as the logic cone behind
+its data inputs (1,023 cells): 612 um2 of cells and 18.5 mm of route that
+lies wholly on them. Figures in percent. A region is flagged where it
+exceeds the base's highest region density (52.8%), load (46.9%) or single
+layer (71.4%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - base area, um2
+     - base density
+     - base load
+     - slot area, um2
+     - slot density, group in the west column
+     - slot density, group in the hub's east channel
+     - slot load, east channel
+   * - west column
+     - 1,591
+     - 0.7
+     - 1.6
+     - 2,451 / 408
+     - 25.4
+     - 2.8
+     - 6.5
+   * - hub channel 0 (input stage)
+     - 732
+     - 52.8
+     - 46.9
+     - 732
+     - 52.6
+     - 52.6
+     - 47.1
+   * - hub channel 1
+     - 732
+     - 5.3
+     - 4.4
+     - 731 / 1,319
+     - 4.5
+     - 48.9
+     - 14.2
+   * - hub band
+     - 3,197
+     - 37.2
+     - 38.7
+     - 2,213 / 2,577
+     - 26.8
+     - 23.0
+     - 42.4
+   * - lane 0 channel
+     - 1,463
+     - 42.7
+     - 37.4
+     - 714 / 1,462
+     - 87.4
+     - 42.7
+     - 37.4
+   * - lane 0 band
+     - 3,207
+     - 34.0
+     - 27.0
+     - 1,736 / 2,076
+     - 62.2
+     - 52.1
+     - 41.6
+   * - lane 1 channel
+     - 1,463
+     - 38.9
+     - 36.3
+     - 1,462
+     - 38.9
+     - 38.9
+     - 36.4
+   * - lane 1 band
+     - 3,207
+     - 37.5
+     - 31.1
+     - 2,076
+     - 57.8
+     - 57.8
+     - 47.6
+   * - lane 2 channel
+     - 1,466
+     - 34.2
+     - 32.4
+     - 1,465
+     - 34.3
+     - 34.3
+     - 32.5
+   * - lane 2 band
+     - 3,208
+     - 34.7
+     - 25.5
+     - 2,077
+     - 53.7
+     - 53.6
+     - 39.4
+   * - core
+     - 20,267
+     - 33.2
+     - 29.0
+     - 15,654
+     - 43.0
+     - 43.0
+     - 37.5
+
+Where two slot areas are given, the first is the floorplan with a 36 um
+west column that takes 16 um of lane 0's gap, and the second the one that
+stands, with a 6 um west column and the hub's east channel 14 um wider.
+
+With the group in the widened west column, the region table already showed
+the price: lane 0's channel falls to 15.25 um and would hold its cells at
+87%. What the table could not show is the route that the group drags with
+it. The tables feed the three lane fronts' lookups every cycle, 1,024 bits
+that stay in the hub, so 1,947 nets had to leave the west column under lane
+0's lo SRAM, which blocks M2 to M4, where the global router counts 1,365
+tracks. The lane bands' 54 to 58% in the table are for cells that stay in
+the band; the placer spreads a lane's cells into its channel, where the
+routed layout holds every region at 48% or less.
+
+Floorplan
+~~~~~~~~~
+
+Three floorplans were judged at global routing (run 040).
+
+#. The plan's west column, 36 um wide, with the host's registers and read
+   multiplexer fenced in it: 18,861 tracks over capacity, almost all in
+   lane 0's band and under its SRAMs, for the reason above.
+#. The same column with the lane fronts and their lookups (2,433 cells
+   more, 912 um2 in all) fenced in too, so that only registered outputs
+   leave it: 419 tracks over, with lane 0's own cells spilling into the
+   column, 26% more wire than the base and every lane channel above the
+   base's densest region.
+#. The west column back to 6 um, since release 2.1's 20 um column held 12
+   um2 of cells, and the 14 um given to the hub's east channel, between the
+   third line buffer and lane 1, which grows from 17.4 to 31.4 um. Fencing
+   the host's logic there left 210 tracks over at the channel's mouth, and
+   the tables' 64 clock gates, spread up the full-height column, came 150 ps
+   later than the rest of the tree. Placed freely in the widened hub, the
+   host's logic spreads from the band under the second and third line
+   buffers into the east channel, the tree's skew is 29 to 38 ps before
+   routing, and 47 tracks were left over at the channel mouths.
+
+The third floorplan stands. Three further settings take it to routing:
+
+- The AHB slave (87 cells, the design's only ``hclk`` flops) is held to the
+  west column by its pins. Left free, it spread along its path to the
+  host's registers, and in five of sixteen trial placements no spare cluster
+  had a majority of ``hclk`` flops around it, which the spare plan needs.
+- Within 4 um of every pin channel's mouth, global placement keeps the
+  cells to 40% density. The blockages are soft and are taken off before
+  detailed placement.
+- A fifth of M4 to M7 is held back from global routing, against a quarter
+  of M2 and M3, where the pins are. The slot has 18% fewer tracks than the
+  base for the same nets.
+
+Global routing then leaves 7 gcell edges one track over the held-back
+capacity, with free tracks under every one, all at the pin edge of lane
+1's lo SRAM and none in the host's area (release 2.1 went to detailed
+routing with 13). Setup is +12.9 ps at global routing, and the routed
+layout, after the flow's ECO round, has +19.8 ps at SS and +12.7 ps of hold
+at FF with no router violation.
+
+Pins
+~~~~
+
+Every signal pin is placed before placement by ``compact/pins.tcl`` from the
+grade's pin table, which ``grade/pin_table.py`` wrote from release 1.0's LEF
+and which releases 2.0 to 2.2 keep. The 71 north pins (``in_*``, M5) and 42
+south pins (``out_*``, M5) keep their x, layer and size, and the north ones
+move down to the slot's edge with the same 0.042 um inset. The 116 west
+pins (M4) keep their order from south to north. Their span shrinks from 0.78
+to 80.94 um on the base to 0.78 to 69.33 um, so each keeps release 1.0's
+distance to both corners, and pins that scaling brings closer than two M4
+tracks are pushed apart. The LEF check compares the derivative's LEF with
+release 2.1's on exactly these terms.
+
+Power grid
+~~~~~~~~~~
+
+The M9 straps, which are the supply pins, keep their x, width and pitch, so
+the top's supply wires do not move. The drop was estimated before the first
+run from release 2.1's sign-off drop map (run 038): each region's worst
+drop on the base, scaled by the ratio of its current density in the slot to
+that on the base. The highest estimate is 0.85%, for the core as a whole,
+under the grid's 1.0% budget, so no layer was resized. M8 keeps all eight
+straps at the same heights, since the lowest four pairs of its 19.2 um
+pitch already lay below the slot's core top, and only the 15.9 um of core
+above the highest strap shrinks to 4.2 um. The estimate leaves out the
+macros' current and the shorter distance from the cells to the M8 straps.
+Sign-off reads VDD 0.50% and VSS 0.51% (3.56 mV) at 48.1 mW (run 041),
+against the block's share of 1.5% and the grid's budget of 1.0%, well under
+the estimate. The base's worst point lay at the top of the hub's input
+channel, in the 15.9 um above the highest M8 strap; in the slot no row lies
+more than 4.2 um above it.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps its structure: the trunk runs along row 59, in the band
+under the SRAMs, to four taps at the quarters of the strip, and the tree
+builder makes the rest with its branches shorter. The project's own skew
+script reads 61.6 ps at SS and 37.4 ps at FF on the routed layout, against
+74.5 and 45.8 ps on release 2.1.
+
+The flow times the path from each chain's last flop to its ``scan_out`` pin
+at the functional port budget, which sign-off never does, because its func
+mode holds ``scan_mode`` low. In the lower strip that path missed by up to
+97 ps from the east end of the chain walk, more than repair can win back.
+Each ``clk`` chain of the derivative therefore ends on one of the flops
+nearest the west edge, and the long link back runs from flop to flop
+inside a whole cycle (``CANCAN_CHAIN_END``, which the other levels leave
+unset).
+
+Spare cells
+~~~~~~~~~~~
+
+The spare mix, count, share, reach and cover rules are release 2.1's, and
+``spares/insert.tcl`` computes the cover afresh from the slot's regions: 82
+clusters cover the reach and 88 are placed, two of them with ``hclk`` flops
+in the west column. The lower bands take fewer clusters than on the base,
+since their cells now lie closer together. Spare cells count in the
+utilization and in every region's density.
+
 Changes from the first plan
 ---------------------------
 

@@ -122,8 +122,8 @@ Routed
     ECO changes: 946 of 49493 signal nets rerouted, 375 cells added, 46 resized, 0 moved, 0 removed
     ECO end: setup 19.8 ps at SS, hold 12.7 ps at FF, 0 router violations, 7 s
 
-The project's skew script reads 70.6 ps late and 58.7 ps early at SS, and
-41.3 ps at FF. The region check on the routed DEF passes with every region
+The project's skew script reads 61.6 ps late and 43.6 ps early at SS, and
+37.4 ps at FF. The region check on the routed DEF passes with every region
 at 47.9% or less (the base's densest is 54.1%) and a utilization of 67.2%.
 
 Not done
