@@ -715,6 +715,69 @@ The flag's logic draws little, since its inputs switch only with the input
 stage's accept and the host's accesses and the spare flop was already
 clocked, and the block's power stays within 0.01 mW of release 2.1's.
 
+Release 3.0
+-----------
+
+Release 3.0 is the compact derivative for the controller's next die: release
+2.2's function in a slot of 400.41 x 70.20 um, 260 rows, where releases 1.0
+to 2.2 take 400.41 x 81.81 um. The slot replaces the 5:1 outline of the
+sections above for this release alone. It is not a drop-in for release 2.2,
+since the macro is 11.61 um lower, but it is laid out so that the top keeps
+its neighbors and most of its wiring. Figures in this section come from the
+derivative's sign-off (runs 041 and 042).
+
+What stays:
+
+- Every north (``in_*``) and south (``out_*``) signal pin has release 2.1's x,
+  layer (M5) and size. The south pins keep their y; the north pins sit at the
+  slot's north edge, 0.042 um inside it as before, so the flash read path
+  and the LDPC decoder meet them at the same x.
+- The west pins keep their side, layer (M4), size and order from south to
+  north (``make compact-lef-pins`` compares all of this with release 2.1's
+  LEF, signal and supply).
+- The port budgets, clocks, modes and constraints are the grade's, and so is
+  firmware's view: release 2.2's registers, with ``STATUS.err_drop``, and its
+  latency of 15 cycles.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.2
+     - release 3.0
+   * - die and core
+     - 400.41 x 81.81 um; 398.25 x 79.65 um
+     - 400.41 x 70.20 um; 398.25 x 68.04 um, 1.08 um inside the die as before
+   * - west pins
+     - y from 0.78 to 80.94 um
+     - the same order, y from 0.78 to 69.33 um, each keeping release 1.0's distance to both corners, at least two M4 tracks apart
+   * - M9 supply straps
+     - release 1.0's x, width and pitch, full height
+     - the same x, width and pitch, 68.04 um long
+   * - setup and hold at SS and FF (sign-off)
+     - +20.4 ps, +11.9 ps
+     - +23.1 ps, +12.2 ps
+   * - ``clk`` skew at SS, late and early; at FF
+     - 74.5, 59.9 ps; 45.8 ps
+     - 61.6, 43.6 ps; 37.4 ps
+   * - power on the workload, TT, each SRAM at 2.3 mW
+     - 47.6 mW
+     - 48.1 mW
+   * - static drop, VDD and VSS
+     - 0.647%, 0.799% (5.59 mV)
+     - 0.50%, 0.51% (3.56 mV)
+
+The LEF, GDS, netlist, parasitics, SDC and both Liberty models are new, and
+come from ``make compact-views`` into ``build/g1200c/views`` with the same
+file names. They pass ``make compact-views-check`` (every Liberty arc within
+5 ps of flat timing of the layout) and ``make compact-lef-check``. The top's
+grid over the block meets the same M9 straps, so only their length changes,
+and the block's own drop leaves more of the 3% to the top: 0.51% on VSS
+against 0.80%. The power is 0.5 mW higher, with 8% more wire (387 against
+358 mm).
+
 Not checked, and estimates
 --------------------------
 
