@@ -19,5 +19,5 @@ synthesized, 6,549.9 um2 of cells and 352,729 um of wire. All nine faults
 of the configuration were caught again. Nothing is pending.
 
 Release 2.0 is therefore the grade's layout built from 38b1513, with its
-views from ``make grade-views``. Its open items are in the README, section
-Release 2.0.
+views from ``make grade-views``. Its open items are in the release notes
+(Cancan-SDE release notes, section Release 2.0).
