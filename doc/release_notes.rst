@@ -14,7 +14,81 @@ newest figures and the commands.
 Release 3.0
 -----------
 
-@@R30-NOTES@@
+Release 3.0 is the compact derivative of the 1.2 GHz grade: release 2.2's
+function, built anew from synthesis to GDS at 833 ps, with spare cells as
+release 2.1 has them, in the controller's next slot of 400.41 x 70.20 um
+(260 rows) instead of 400.41 x 81.81 um, 14.2% less area. Its sources are
+release 1.0's RTL and bench with the LLR scaling and then the discard flag
+patches, equal to release 2.2's (``make compact-sources-equal``), so
+``err_drop`` is an ordinary register here. Releases 1.0 to 2.2 stay as they
+are beside it. The slot replaces the specification's 5:1 outline for this
+level alone and is fixed; the plan (section Compact derivative) derives it
+and the floorplan, and run 040 records the three floorplans that were judged
+at global routing.
+
+.. image:: ../runs/cancan_sde_1200_compact.png
+   :alt: release 3.0, routed
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+   * - level, configuration
+     - ``cancan_sde_1200_compact``, ``signoff/cancan_sde_1200_compact.toml`` with the locked limits of ``signoff/cancan_sde_1200_compact.limits.toml`` and its own goal of at most 28,110 um2 of die
+   * - outline
+     - die 400.41 x 70.20 um (28,109 um2), core 398.25 x 68.04 um, 252 rows; utilization 67.4% with the spares
+   * - floorplan
+     - west column 6 um (the AHB slave), lanes 97.75 um as before, hub 99 um with its east channel 31.4 um wide, where the host's registers, read multiplexer and lane fronts spread from the band; soft 40% density within 4 um of each pin channel's mouth during global placement
+   * - pins
+     - north and south pins at release 2.1's x, layer and size on the slot's edges, the 116 west pins in release 2.1's order, the M9 supply straps at release 2.1's x
+   * - grid
+     - release 2.1's on every layer; M8 keeps its eight straps at the same heights
+   * - cells
+     - 39,324 synthesized (the grade's 38,950 and the flag); 45,989 after routing, 1,496 of them spares in 88 clusters, and 3,198 taps
+   * - sign-off (run 041)
+     - setup +23.1 ps at SS, hold +12.2 ps at FF; drop VDD 0.50%, VSS 0.51% at 48.1 mW; skew 61.6 ps at SS, 37.4 ps at FF; SLVT 2.7%; 387.3 mm of wire
+
+The flow differs from release 2.1's in the derivative's own settings
+(``compact/``): outline, columns, pins, channel mouths, the AHB slave's
+region, and a fifth of M4 to M7 held back from global routing instead of a
+quarter. Its ``clk`` scan chains end by the west edge, nearest the
+``scan_out`` pins, through a setting of the shared restitch script that the
+other levels leave unset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - make target
+     - what it does
+   * - ``make compact-sources``, ``compact-sources-equal``
+     - the patched copy under ``build/g1200c/src``, and its comparison with release 2.2's (the bad input applies the LLR patch twice)
+   * - ``make compact-synth``, ``compact-floorplan`` to ``compact-final``
+     - synthesis and the flow stage by stage, under ``build/g1200c``
+   * - ``make compact-views``
+     - GDS, netlist, SPEF, LEF, the SDC of each mode and Liberty at SS and FF, in ``build/g1200c/views``
+   * - ``make compact-own-checks``
+     - every own check with its bad input: floorplan in the slot's mode, region densities, spare clusters, stall and broadcast slack, skew, timing by mode and corner, SLVT share, views, LEF against release 2.1, scan shift, four-state check, stall run, equivalence
+   * - ``make compact-region-table``
+     - release 2.1's regions against the slot, with the drop estimate
+
+Release 3.0 is built from commit aa88862. ``make signoff`` from a clean
+checkout of it (run 042) built all six levels, ran every own check, and gave
+SIGNOFF PASS for ``cancan_sde``, ``cancan_sde_eco1``, ``cancan_sde_1200``,
+``cancan_sde_1200_spares``, ``cancan_sde_1200_eco2`` and
+``cancan_sde_1200_compact`` in one go, with the record checks of releases
+1.0 to 2.2 unchanged and the derivative's figures recorded in
+``runs/signoff.csv``. The six sign-off runs went three at a time at five
+threads each, a run starting when one ended; the whole run took 106.2
+minutes, and the memory in use peaked at 35.3 GiB of 47 (design review, row
+C6). The release run on the same build, run 043
+(``signoff run signoff/cancan_sde_1200_compact.toml --release``), gave SIGNOFF PASS
+with the record check 18 of 18 and nothing open. The views come from
+``make compact-views`` into ``build/g1200c/views`` and pass
+``make compact-views-check``, ``make compact-lef-check`` and
+``make compact-lef-pins``.
+
+Release 3.0's open items are in the README, section Closed and open.
 
 Release 2.2
 -----------

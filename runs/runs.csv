@@ -50,3 +50,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 040-compact-floorplans,compact derivative: three floorplans at global route; the third routed with ECO,19.8,0,12.7,7,0,18270,45989
 041-signoff-compact,signoff compact derivative alone (record not yet written),23.1,0,12.2,7,0,18270,45989
 042-signoff-all-six,signoff all six (the compact derivative recorded),23.1,0,12.2,7,0,18270,45989
+043-release-3.0,signoff compact derivative release,23.1,0,12.2,7,0,18270,45989
