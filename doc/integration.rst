@@ -464,7 +464,8 @@ most 18 cycles while ``out_tready`` is 1.
      - 022
 
 The latency holds only while the decoder keeps ``out_tready`` high. Every
-cycle with ``out_tready`` low freezes the pipeline and adds to it. The plan
+cycle with ``out_tready`` low freezes the pipeline and adds to it, and no
+latency bound holds while it is low. The plan
 breaks the figure down by stage (Cancan-SDE design plan, section Pipeline
 and latency).
 

@@ -215,7 +215,9 @@ With the tables below, the LLRs of the cell are computed as follows.
    where *p* is the segment's prior set.
 5. ``M[s]`` is the minimum of *m* over the 16 pairs (*u*, *l*).
 6. For page bit *b*, the difference ``d = min(M[s] : bit b of s is 1) -
-   min(M[s] : bit b of s is 0)`` lies in -63 to +63.
+   min(M[s] : bit b of s is 0)`` lies in -63 to +63. Bit *b* of *s* is page
+   bit *b* of state *s* in the Gray map table below, not a binary digit of
+   *s*.
 7. ``LLR_b = sign(d) * min(7, |d| >> shift)``, where *shift* is
    ``LLRCFG[1:0]``, sent as 4-bit two's complement. A positive LLR favors 0.
 
@@ -301,6 +303,12 @@ Performance:
   cycles while ``out_tready`` is 1.
 - The first segment of a run is accepted at one beat a cycle.
 
+The block can also be built with ``LANES = 2``. The ports keep their widths,
+and lane 2's bits (``out_tdata[35:24]`` and ``out_tuser[2]``) stay 0. Cells
+then leave in groups of two, so a segment takes 2,048 transfers with the
+flash side always valid and ``out_tready`` 1, passes still follow each other
+without a gap, and the latency limit above still applies.
+
 Runs and passes
 ---------------
 
@@ -316,9 +324,7 @@ which the victim's cells are decoded, about one beat in 5.3 cycles.
 - A run of one wordline is decoded in a flush pass as soon as it is stored,
   with no wordline above or below.
 - The first segment of the next run may stream in during a flush pass, at up
-  to one beat a cycle. Its own pass starts when the flush pass ends. After a
-  run of one wordline the next first segment is taken only once that run's
-  flush pass has ended, up to one pass later.
+  to one beat a cycle. Its own pass starts when the flush pass ends.
 
 The engine is idle when the enable bit is clear and no wordline is held, being
 decoded or in the output path. Enable gates only the start of a run. While it
@@ -343,7 +349,8 @@ Malformed input
      - the same as a ``in_tlast`` error; the beat is taken as data
    * - segment flagged first while a run is open
      - ``STATUS.err_first`` is set. The open run is closed with a flush pass as
-       if its last segment had been flagged last. The new segment starts a run.
+       if its last segment had been flagged last. The new segment starts a run,
+       also while enable is clear.
    * - beat without ``in_tuser[0]`` while no run is open
      - discarded (see below); from release 2.2 ``STATUS.err_drop`` is set
    * - flags change in mid-segment
@@ -366,6 +373,11 @@ Beats are discarded exactly as before. A kept beat, a cycle with
 for a run's LLRs can read the flag to tell beats that were lost from a flash
 side that sent nothing.
 
+``err_frame`` and ``err_first`` are set as ``err_drop`` is, at the ``clk`` edge
+that takes the beat causing them. That beat is the early ``in_tlast``, beat
+255 without ``in_tlast``, the beat with a stray ``in_tuser[0]``, or beat 0 of
+the new first segment.
+
 Registers
 ---------
 
@@ -384,7 +396,7 @@ other size and a misaligned address get an ERROR response and change nothing.
      - CTRL
      - read, write
      - [0] enable, [5:4] lane whose likelihood table a read returns; other bits
-       read 0. Reset value 0.
+       read 0. [5:4] reads back as written. Reset value 0.
    * - 0x004
      - STATUS
      - read, write 1 to clear bits 8 to 10
@@ -430,7 +442,9 @@ lane. Words 0 to 6 and 8 to 14 only fill the staging register at slot
 ``i mod 8``. A write to word 7 writes the staging register, with word 7 in
 slot 7, to the row's lower half in every lane at once, and a write to word 15
 does the same for the upper half. Software must write the eight words of a
-half with word 7 (or 15) last. A read returns the word from the lane that
+half with word 7 (or 15) last. A reset of ``clk``'s domain leaves the
+staging register unknown, so a half that was begun before the reset must be
+written again from its first word. A read returns the word from the lane that
 ``CTRL[5:4]`` selects, straight from its SRAM. Lane numbers from 3 upward (and
 from 2 upward with two lanes) read as lane 0.
 
@@ -483,7 +497,8 @@ Access outcomes
    * - any access while ``clk``'s domain is in reset
      - ERROR, nothing changes
    * - access whose address phase is accepted while ``hclk``'s domain is still
-       leaving reset
+       leaving reset (at the first or second ``hclk`` edge after ``hresetn``
+       rises; from the third it is served)
      - ``hreadyout`` stays low, then the access ends with ERROR and changes
        nothing
    * - ``hclk``'s domain reset while an access crosses

@@ -111,8 +111,6 @@ Open, and known weaknesses:
 - `scan_en` is held constant in both modes, so its own paths are timed in no
   mode; a capture-mode timing of the enable's transitions is not part of
   this block's sign-off.
-- A first segment that follows a run of one wordline waits until that
-  run's flush has ended, up to one pass, before it is accepted.
 - The hand-off SDC is written with the SS libraries, so its reference pins
   are the registers nearest the SS mean arrival. Read at FF it gives a few
   ps less setup slack in func mode than the source SDC, which picks them
