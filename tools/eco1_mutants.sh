@@ -2,7 +2,10 @@
 # ECO 1 mutants in Poppy, each on its own copy of the patched sources
 # Usage: eco1_mutants.sh SOURCE_DIR WORK_DIR MUTANT.patch...
 # POPPY, SIM_THREADS, ECO1_RTL_FILES (relative to SOURCE_DIR) and BENCH_MODELS come from sim.mk.
+# BENCH_TOP and BENCH_EXTRA (files relative to SOURCE_DIR) select a wrapper of the bench.
 set -u
+BENCH_TOP=${BENCH_TOP:-cancan_sde_tb}
+BENCH_EXTRA=${BENCH_EXTRA:-}
 source_dir=$1
 work_dir=$2
 shift 2
@@ -12,10 +15,10 @@ shift 2
 run_test() {
   local dir=$1 test=$2 log=$3 status
   local rtl=()
-  for file in $ECO1_RTL_FILES; do
+  for file in $ECO1_RTL_FILES $BENCH_EXTRA; do
     rtl+=("$dir/$file")
   done
-  "$POPPY" sim --top cancan_sde_tb --seed 1 --threads "$SIM_THREADS" --build-threads "$SIM_THREADS" \
+  "$POPPY" sim --top "$BENCH_TOP" --seed 1 --threads "$SIM_THREADS" --build-threads "$SIM_THREADS" \
     --timescale 1ns/1ps "+test=$test" "$dir/tb/cancan_sde_model.sv" "$dir/tb/cancan_sde_tb.sv" \
     "${rtl[@]}" $BENCH_MODELS > "$log" 2>&1
   status=$?
