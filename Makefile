@@ -334,5 +334,6 @@ include spares/spares.mk
 include eco/eco2.mk
 include compact/compact.mk
 include compact/regions.mk
+include compact/reset.mk
 include ci.mk
 include tools/sim.mk

@@ -14,8 +14,8 @@ CI_CORES ?= 7
 .PHONY: test-bench-spares test-flow-spares test-early-spares test-bench-eco2
 .PHONY: test-bench-compact test-flow-compact test-early-compact
 
-# The design in development is the compact derivative (release 3.0), on
-# release 2.2's sources. Its bench with the mutants and coverage, and its
+# The design in development is the compact derivative (release 3.1), on
+# release 2.2's sources with the reset mend. Its bench with the mutants and coverage, and its
 # flow through placement, run side by side, each a make of its own with its
 # log in build/. A parallel make would run the flow's stages side by side
 # too. Releases 1.0 to 2.2 are guarded by their record checks in make
@@ -102,6 +102,7 @@ test-bench-compact: compact-sources eco2-sources
 	$(MAKE) --no-print-directory compact-sources-equal compact-sources-equal-bad
 	signoff run $(SIGNOFF_COMPACT_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff_ci_compact
 	$(MAKE) --no-print-directory eco2-mutants eco2-mutants-bad
+	$(MAKE) --no-print-directory compact-reset-checks
 
 # The derivative's flow through placement, the early check, the floorplan
 # check in the slot's mode, equivalence of the netlist after global
@@ -218,10 +219,13 @@ signoff-checks-eco2: spares-final spares-views
 	$(MAKE) --no-print-directory eco2-final eco2-views
 	$(MAKE) --no-print-directory eco2-own-checks
 
-# The compact derivative: its sources equal release 2.2's, its own checks,
-# and its LEF against release 2.1's views.
+# The compact derivative: its sources equal release 2.2's with the reset
+# mend, the mend's own tests and mutants, release 3.0 rebuilt equal to its
+# hashes, its own checks, and its LEF against release 2.1's views.
 signoff-checks-compact: compact-final compact-views spares-final spares-views
 	$(MAKE) --no-print-directory compact-sources-equal compact-sources-equal-bad
+	$(MAKE) --no-print-directory compact-reset-checks
+	$(MAKE) --no-print-directory release-3.0-unchanged release-3.0-unchanged-bad
 	$(MAKE) --no-print-directory compact-own-checks
 
 # The six groups of checks are recursive makes that share release 1.0's,

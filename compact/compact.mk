@@ -18,8 +18,11 @@ C_SDC_FILES := $(G_SDC_FILES)
 C_OUTLINE := compact/outline.mk
 
 # Release 1.0's RTL and bench with the LLR scaling patches and then the
-# discard flag patches, in this order: the sources that release 2.2 built
-C_PATCHES := eco/llr_scaling_rtl.patch eco/llr_scaling_tb.patch eco/discard_flag_rtl.patch eco/discard_flag_tb.patch
+# discard flag patches, in this order, are the sources that release 2.2 and
+# release 3.0 built. Release 3.1 adds the reset mend and its tests.
+C_PATCHES_3_0 := eco/llr_scaling_rtl.patch eco/llr_scaling_tb.patch eco/discard_flag_rtl.patch eco/discard_flag_tb.patch
+C_PATCHES_RESET := eco/reset_mend_rtl.patch eco/reset_mend_tb.patch
+C_PATCHES := $(C_PATCHES_3_0) $(C_PATCHES_RESET)
 C_RTL_FILES = $(addprefix $(C_SRC)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 
 C_SYNTH_DIR := $(C_DIR)/synth
@@ -41,11 +44,16 @@ $(C_SRC)/applied: $(C_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/models/*)
 	for patch in $(C_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C_SRC) < $$patch || exit 1; done
 	sha256sum $(C_PATCHES) > $@
 
-# The derivative's sources equal release 2.2's, file by file. The bad input
-# applies the LLR scaling patch a second time, which must stop.
+# The derivative's sources equal release 2.2's with the reset mend and its
+# tests applied, file by file. The bad input applies the LLR scaling patch a
+# second time, which must stop.
+C_EXPECTED := $(C_DIR)/src_expected
 compact-sources-equal: $(C_SRC)/applied $(E_SRC)/applied
-	diff -r -x applied $(E_SRC) $(C_SRC)
-	@echo "compact-sources-equal: the derivative's RTL and bench equal release 2.2's"
+	rm -rf $(C_EXPECTED)
+	cp -r $(E_SRC) $(C_EXPECTED)
+	for patch in $(C_PATCHES_RESET); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C_EXPECTED) < $$patch > /dev/null || exit 1; done
+	diff -r -x applied $(C_EXPECTED) $(C_SRC)
+	@echo "compact-sources-equal: the derivative's RTL and bench equal release 2.2's with the reset mend"
 
 compact-sources-equal-bad: $(C_SRC)/applied
 	@rm -rf $(C_DIR)/src_bad
@@ -140,3 +148,25 @@ $(C_RESULTS)/6_final.v $(C_RESULTS)/6_final.spef: $(C_RESULTS)/6_final.odb
 endif
 
 include compact/checks.mk
+
+# Release 3.0, rebuilt from its own sources in a folder of its own: its final
+# DEF and netlist equal the rebuild of run 044, whose hashes are kept in
+# compact/. The flow repeats exactly at the pinned thread count.
+C30_DIR := $(CURDIR)/build/g1200c30
+C30_RESULTS := $(C30_DIR)/flow/results/asap7/cancan_sde/$(C_VARIANT)
+.PHONY: release-3.0-build release-3.0-unchanged release-3.0-unchanged-bad
+release-3.0-build:
+	$(MAKE) --no-print-directory compact-final C_DIR=$(C30_DIR) C_PATCHES="$(C_PATCHES_3_0)"
+
+release-3.0-unchanged: release-3.0-build
+	sha256sum -c compact/release_3_0_final.sha256
+
+release-3.0-unchanged-bad: release-3.0-build
+	@rm -rf $(C30_DIR)/release_bad
+	@mkdir -p $(C30_DIR)/release_bad/build/g1200c30/flow/results/asap7/cancan_sde/g1200c
+	@sed '0,/^DESIGN cancan_sde ;/s//DESIGN cancan_sdf ;/' $(C30_RESULTS)/6_final.def > $(C30_DIR)/release_bad/build/g1200c30/flow/results/asap7/cancan_sde/g1200c/6_final.def
+	@cp $(C30_RESULTS)/6_final.v $(C30_DIR)/release_bad/build/g1200c30/flow/results/asap7/cancan_sde/g1200c/6_final.v
+	@! (cd $(C30_DIR)/release_bad && sha256sum -c $(CURDIR)/compact/release_3_0_final.sha256) > $(C30_DIR)/release_bad/check.log 2>&1
+	@cat $(C30_DIR)/release_bad/check.log
+	@grep -q "6_final.def: FAILED" $(C30_DIR)/release_bad/check.log && grep -q "6_final.v: OK" $(C30_DIR)/release_bad/check.log
+	@echo "release-3.0-unchanged-bad: the check fails on the changed DEF alone, as it must"

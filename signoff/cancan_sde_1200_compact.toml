@@ -51,7 +51,7 @@ reason = "rst_n asserts the core reset synchronizer, and its copy on hclk, and i
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_host.u_ahb.req_write", "u_host.u_ahb.req_wdata", "u_host.u_ahb.req_addr"]
+from = ["u_host.u_ahb.req_write", "u_host.u_ahb.req_wdata", "u_host.u_ahb.req_addr", "u_host.u_ahb.req_unlock"]
 reason = "held stable while req is up; the core side takes them on the synchronized rising req"
 
 [[crossing]]
@@ -63,13 +63,13 @@ reason = "held stable while ack is up; the slave takes them on the synchronized 
 scheme = "other"
 from = ["hresetn"]
 modes = ["func"]
-reason = "AHB-Lite releases hresetn synchronously to hclk. The early flop is cleared by the raw hresetn on purpose, and the slave's own registers see its assertion through the synchronizer's clear, which holds for two edges before they use it"
+reason = "AHB-Lite releases hresetn synchronously to hclk. The early flop is cleared asynchronously by the raw hresetn on purpose, with its release timed to hclk as a recovery check, and the slave's other registers see the assertion only through the synchronizer's clear, which holds for two edges, so a register that goes metastable on the assertion is reset on the next edge"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous assertion through the reset synchronizer's clear: every register that takes the reset does so synchronously, and the reset stays asserted for at least two edges, so a register that goes metastable on the assertion is reset on the next edge. Release is through the synchronizer"
+reason = "asynchronous assertion through the core's reset synchronizer: every clk register that takes the reset does so synchronously, and the reset stays asserted for at least two edges, so a register that goes metastable on the assertion is reset on the next edge. The clock gates that it forces open drive only such registers and state that the reset discards; the gates of the tables and SRAMs that it keeps take no term of it. On hclk the copy of the synchronizer is read only through a two-flop synchronizer. Release is through the synchronizers"
 
 # Structure
 [[allow]]
