@@ -483,3 +483,65 @@ onward.
        six without a rerun, with its schedule, peak memory and wall time
        recorded.
      - ``make signoff`` from a clean checkout (run 042)
+
+Reset crossings
+---------------
+
+Three faults came to light in release 3.0 after its sign-off, each where
+the asynchronous assertion of a reset reaches flops or clock gates that
+the reset does not clear, without a flop of their clock in between. Every
+release from 1.0 carries them. Release 3.1 mends them, and its review rows
+are numbered R1 onward. R4 is a fault of the first mend that was
+considered, a two-flop delay of the slave's reset view alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``hresetn`` falls 300 ps after the ``hclk`` edge that takes an
+       address phase while the slave leaves reset. The flop that records it
+       clears only on the next edge, so ``hreadyout`` is 0 inside the reset
+       for up to a cycle, and X at power-up.
+     - serious
+     - The flop is the kit's flop with an asynchronous clear, driven by the
+       raw ``hresetn``, whose release is timed to ``hclk``.
+     - the bench's ``fabricreset`` run (its ``fabricedge`` part, from power-up and after address phases at the first and second edge); mutant ``early_cleared_at_edge`` (``make compact-reset-checks``)
+   * - R2
+     - ``rst_n`` falls close to an ``hclk`` edge while a read waits. The
+       slave's state flops take the raw reset view and ``req`` does not, so
+       ``req`` stays high, the core never answers it, and the next access
+       holds ``hreadyout`` low for good. In an OKAY cycle ``hreadyout`` and
+       ``hrdata`` fall in mid-cycle.
+     - critical
+     - The slave reads the core reset only through a two-flop synchronizer
+       behind its reset synchronizer, so every flop and output takes one
+       ``hclk`` signal.
+     - the ``corereset`` run (its ``coreedge`` part) and the probe bench's ``coresplit``, with the split forced at the edge; mutants ``core_view_raw``, ``ready_raw``, ``rdata_raw`` and ``wait_split``
+   * - R3
+     - ``rst_n`` falls in mid-cycle while the lanes read. The likelihood
+       SRAMs' gate enables and ``ce_in``, and the table words' gates through
+       ``exec``, fall at any point of the cycle and can clock a kept macro
+       or table with a short pulse.
+     - serious
+     - No term of the reset in those enables. Their sources are flops that
+       the reset clears on its first edge, so they change only at ``clk``
+       edges.
+     - the probe bench's ``coregates``, with every gate enable and ``ce_in`` watched at ``clk`` edges; mutants ``lane_enable_raw``, ``exec_raw``, ``lt_wr_raw`` and ``lt_rd_raw``
+   * - R4
+     - With R2's fix alone, a request that the slave raises in the two
+       edges before it sees a short core reset reaches a core that has
+       already left it. The core makes the access, and the slave then ends
+       it with ERROR, so LLRCFG reads the value of a refused write.
+     - serious
+     - The core leaves reset locked and answers every request with an
+       error, making none, until the slave's unlock request, which the
+       slave sends ahead of the first access after each reset of either
+       domain.
+     - the ``corereset`` run (its ``resetwindow`` part, 156 short pulses); mutants ``no_lock`` and ``unlock_kept``
+

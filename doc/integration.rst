@@ -332,7 +332,11 @@ when ``rst_n`` falls, and ``hreadyout`` is 1 with ``hresp`` 0 while
 
 No order between the two is needed. After ``rst_n`` rises, AHB accesses end
 with ERROR until the core has left reset and the fabric side has seen it, so
-firmware should poll a register until it answers OKAY. The tables are not
+firmware should poll a register until it answers OKAY. In release 3.1 that
+takes four ``hclk`` edges (two in earlier releases), and the first access
+served after a reset of either domain has seven or eight more wait states,
+for the unlock request that goes ahead of it. An access that was under way
+when ``rst_n`` fell ends with ERROR even where its table write was made. The tables are not
 cleared by any reset and are unknown after power-up, so they must be written
 before CTRL.enable is set. The interface gives the details (Cancan-SDE
 interface, sections Resets and Registers).

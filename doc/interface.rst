@@ -301,7 +301,9 @@ Performance:
 - From the edge on which an above beat is accepted to the first cycle in which
   the LLRs of any victim cell under it are valid at ``out_*`` takes at most 18
   cycles while ``out_tready`` is 1.
-- The first segment of a run is accepted at one beat a cycle.
+- The first segment of a run is accepted at one beat a cycle, except after
+  a run of one wordline, where beats 0 and 1 are taken at once and the rest
+  once the flush pass before that run has ended.
 
 The block can also be built with ``LANES = 2``. The ports keep their widths,
 and lane 2's bits (``out_tdata[35:24]`` and ``out_tuser[2]``) stay 0. Cells
@@ -359,9 +361,11 @@ Malformed input
 A run is open from beat 0 of its first segment to the last beat of the
 segment that closes it. While no run is open, which includes the time after a
 reset of ``clk``'s domain and after a framing error, the engine discards beats
-until a beat arrives with ``in_tuser[0]`` set. ``in_tready`` is then 1 while
-enable is set and the input register has a free slot, so it can fall for a
-few cycles while a new run's first beats wait for a buffer. That beat is beat 0 of the first segment of a new run.
+until a beat arrives with ``in_tuser[0]`` set. That beat is beat 0 of the
+first segment of a new run. ``in_tready`` is then 1 while enable is set and
+the input register has a free slot, so it falls while a new run's first
+beats wait for a buffer: for a few cycles after a longer run, and for up to
+a pass when the run before was a run of one wordline.
 
 Up to release 2.1 discarded beats set no error bit. From release 2.2,
 ``STATUS.err_drop`` is set at every ``clk`` edge at which the input stage
@@ -496,6 +500,12 @@ Access outcomes
        but does not change the word that this read returns.
    * - any access while ``clk``'s domain is in reset
      - ERROR, nothing changes
+   * - access that crosses when ``rst_n`` falls, or whose address phase is
+       accepted at the first or second ``hclk`` edge after the fall (from
+       release 3.1)
+     - ERROR. The core makes none of them after the fall, but one that it
+       had made before may stand: a write to UP, LO, BL or PR, or an LT row
+       write already under way. CTRL and LLRCFG are cleared by the reset.
    * - access whose address phase is accepted while ``hclk``'s domain is still
        leaving reset (at the first or second ``hclk`` edge after ``hresetn``
        rises; from the third it is served)
@@ -528,6 +538,10 @@ Resets
        again after a core reset, or the engine decodes at shift 0.
    * - ``rst_n`` alone, from release 2.2
      - As above, and ``err_drop`` is cleared with the other error bits.
+   * - ``rst_n`` alone, from release 3.1
+     - As above. The AHB ports change only at ``hclk`` edges, and the slave
+       sees the reset at the second ``hclk`` edge after ``rst_n`` falls (the
+       third when it falls close to an edge).
    * - ``hresetn`` alone
      - Returns the AHB slave to idle. ``hreadyout`` is 1 and ``hresp`` 0 while
        ``hresetn`` is low. Stream traffic goes on. CTRL, LLRCFG and the
@@ -547,7 +561,19 @@ as follows.
   ERROR (see above). It is never lost with an OKAY response.
 - AHB after ``rst_n`` rises: accesses get ERROR until the core has left reset
   and the fabric side has seen it, then they are served. CTRL reads 0, and
-  from release 1.1 LLRCFG reads 0.
+  from release 1.1 LLRCFG reads 0. In release 3.1 the address phases at the
+  first four ``hclk`` edges after ``rst_n`` rises get ERROR (five when it
+  rises close to an edge), and from then on they are served. Releases 1.0
+  to 3.0 refuse those at the first two.
+- AHB after either reset, from release 3.1: the first access that is served
+  is preceded by an unlock request to the core, which adds seven or eight
+  ``hclk`` cycles to its data phase. A core that has been reset answers
+  every other request with an error until the unlock arrives, so an access
+  that the slave made before it saw the reset is never made by the core.
+
+Releases 1.0 to 3.0 break three rules of this section at the instant a reset
+asserts, as the release notes describe (Cancan-SDE release notes, section
+Release 3.1).
 
 Scan
 ----

@@ -214,16 +214,40 @@ an edge, so ``in_tready``, ``out_tvalid`` and ``hreadyout`` are also gated by
 the synchronizer's output, which asserts at once. Every clock-gate enable is
 forced on during reset.
 
+The rule behind all of this is that the asynchronous assertion of a reset
+reaches only the flops that this reset clears, and the clock gates in front
+of them. Anything else sees the reset through a flop of its own clock
+first. Releases 1.0 to 3.0 break the rule in three places, which release 3.1
+mends (release notes, section Release 3.1). The paragraphs below describe
+release 3.1.
+
 An AHB address phase can be accepted by the bus in the first cycle after
 ``hresetn`` rises, while the slave's synchronized reset is still asserted.
-The slave records such an address phase in a flop that only the raw
-``hresetn`` resets (AHB releases it synchronously to ``hclk``), holds
-``hreadyout`` low, and ends that access with ERROR once it has left reset.
+The slave records such an address phase in a flop that the raw ``hresetn``
+clears asynchronously (AHB releases it synchronously to ``hclk``, so the
+release is timed as a recovery check), holds ``hreadyout`` low, and ends
+that access with ERROR once it has left reset. Because the flop clears at
+once, ``hreadyout`` is 1 from the instant ``hresetn`` falls.
+
+The slave sees the core reset through the copy of the reset synchronizer on
+``hclk``, which catches a pulse of any length, followed by a two-flop
+synchronizer, so its state, ``req`` and bus outputs all take one ``hclk``
+signal. That view lags ``rst_n`` by two edges, and a request that the slave
+raises in that window could reach a core that has already left a short
+reset. The core therefore comes out of reset locked. It answers every
+request with an error and makes none, until the slave sends an unlock
+request, which the slave does ahead of the first access after each reset
+of either domain. A request that the slave made before it saw the reset is
+thus refused by the core, or dropped by the slave, but never made.
 
 Two kinds of clock gate are not forced on during reset, because the flops behind
 them have no reset and must keep their contents: the gates of the
-configuration tables, and the likelihood SRAMs' clock gates, whose enables are instead
-masked by the reset so that a reset never clocks a macro.
+configuration tables, and the likelihood SRAMs' clock gates. Their enables
+take no term of the reset at all. They come from flops that the reset clears
+on its first edge (the lanes' read enable and table strobes, and the core's
+execute state), so they change only at ``clk`` edges, and a reset never
+clocks a macro with a short pulse. A table write that was executing when
+the reset asserted completes on that edge.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 200 MHz,
 clock gates are open and the reset synchronizers are bypassed. Scan is mux-D
