@@ -107,7 +107,7 @@
            finish_bench();
          end
          continue;
-@@ -2200,6 +2274,553 @@
+@@ -2200,6 +2274,555 @@
        drop_cross();
    endtask
  
@@ -532,10 +532,12 @@
 +    core_split_in_wait(2);
 +  endtask
 +
-+  // Both domains reset once the engine is idle, so that the edge tests start
-+  // as after power-up, with the tables kept
++  // Both domains reset off the clk edges, once the output is done, so that
++  // the edge tests start as after power-up, with the tables kept
 +  task automatic both_resets();
 +    wait_done();
++    @(negedge clk);
++    #0.1;
 +    rst_n = 1'b0;
 +    hresetn = 1'b0;
 +    model.core_reset();
@@ -661,7 +663,7 @@
    // Main
    initial begin : main
      longint seed;
-@@ -2226,12 +2847,23 @@
+@@ -2226,12 +2849,23 @@
        "waitvalid": run_wait_valid();
        "single": run_single();
        "backtoback": run_back_to_back();
