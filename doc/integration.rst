@@ -783,6 +783,27 @@ and the block's own drop leaves more of the 3% to the top: 0.51% on VSS
 against 0.80%. The power is 0.5 mW higher, with 8% more wire (387 against
 358 mm).
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with its reset crossings mended and laid out
+anew in the same slot. For the top it keeps release 3.0's outline, pins
+(``make compact-lef-pins`` compares them with release 2.1's as before),
+straps, port budgets and firmware view. The views are new and come from
+``make compact-views`` as before. What the top and firmware see change:
+
+- ``hreadyout`` is 1 and ``hresp`` 0 from the instant ``hresetn`` falls, as
+  AHB-Lite asks, and at power-up.
+- When ``rst_n`` falls, the AHB outputs change only at ``hclk`` edges, so
+  the fabric never samples them in mid-change.
+- Address phases at the first four ``hclk`` edges after ``rst_n`` rises get
+  ERROR, and the first access served after a reset of either domain has
+  seven or eight more wait states (section Resets).
+
+Sign-off (run 045) gave setup +20.9 ps at SS and hold +11.9 ps at FF, and
+48.4 mW on the workload at TT, against release 3.0's +23.1 ps, +12.2 ps and
+48.1 mW.
+
 Not checked, and estimates
 --------------------------
 

@@ -8,8 +8,101 @@ functional ECO. Release 2.0 is the 1.2 GHz grade (833 ps) in release 1.0's
 outline, release 2.1 its production base with spare cells, and release 2.2
 a metal-only ECO on that base. Release 3.0 is the compact derivative of the
 grade: release 2.2's function in a lower slot of 400.41 x 70.20 um, built as
-the level ``cancan_sde_1200_compact``. The README (Cancan-SDE) gives the
-newest figures and the commands.
+the level ``cancan_sde_1200_compact``, and release 3.1 is that derivative
+with its reset crossings mended, laid out anew at the same level. The README
+(Cancan-SDE) gives the newest figures and the commands.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with three faults of its reset crossings mended
+(design review, section Reset crossings). Its sources are release 3.0's with
+``eco/reset_mend_rtl.patch`` and then ``eco/reset_mend_tb.patch`` applied
+(``make compact-sources-equal`` compares them with release 2.2's and the
+same two patches). It keeps release 3.0's level, limits, configuration,
+floorplan, pins, grid and flow, and was laid out anew from synthesis, since
+the mend adds a state bit, a synchronizer and the core's lock. No ECO
+script on release 3.0's database was needed or written.
+
+What changed for firmware and the top:
+
+- ``hreadyout`` is 1 and ``hresp`` 0 from the instant ``hresetn`` falls, and
+  at power-up.
+- ``hreadyout``, ``hresp`` and ``hrdata`` change only at ``hclk`` edges
+  when ``rst_n`` falls.
+- Address phases at the first four ``hclk`` edges after ``rst_n`` rises get
+  ERROR (two before), and the first access served after a reset of either
+  domain has seven or eight more wait states, for the unlock request.
+- An access that crosses when ``rst_n`` falls ends with ERROR, and one that
+  the slave takes before it sees the reset is never made by the core.
+- A core reset no longer clocks the likelihood SRAMs or the table words
+  with a short pulse.
+
+Faults that releases 1.0 to 3.0 keep, since they are frozen at their hashes
+(each shown by the new tests on release 3.0's RTL, ``make
+compact-reset-before``):
+
+- ``hreadyout`` is 0 for up to one ``hclk`` cycle after ``hresetn`` falls
+  when an address phase was taken while the slave left reset, and unknown
+  until the first ``hclk`` edge at power-up.
+- A core reset that falls close to an ``hclk`` edge while an access waits
+  can leave ``req`` high, after which the next access holds ``hreadyout``
+  low until ``hresetn``; other splits end an access with a wrong response.
+  In an OKAY cycle ``hreadyout`` and ``hrdata`` fall in mid-cycle.
+- A core reset in mid-cycle switches the likelihood SRAMs' gate enables and
+  ``ce_in``, and the table words' gates, at any point of the cycle, which
+  can clock them with a short pulse and corrupt a row without any report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run 042)
+     - release 3.1 (run 045)
+   * - setup at SS, hold at FF (sign-off)
+     - +23.1 ps, +12.2 ps
+     - +20.9 ps, +11.9 ps
+   * - shift mode, setup and hold
+     - +2,492.8 ps, +12.7 ps
+     - +2,439.5 ps, +12.5 ps
+   * - stall and broadcast slack at SS (``run_q``, lane priors, tables, LLRCFG copies); least hold at FF
+     - +140.7, +63.6, +123.8, +207.0 ps; +13.1 ps
+     - +132.1, +65.4, +195.5, +205.3 ps; +12.4 ps
+   * - skew at SS, late and early; at FF
+     - 61.6, 43.6 ps; 37.4 ps
+     - 60.6, 47.5 ps; 36.7 ps
+   * - static drop, VDD and VSS; power (TT, workload)
+     - 0.50%, 0.51%; 48.1 mW
+     - 0.51%, 0.51%; 48.4 mW
+   * - cells synthesized; after routing; taps
+     - 39,324; 45,989; 3,198
+     - 39,502; 46,093; 3,198
+   * - SLVT, LVT share
+     - 2.7%, 16.7%
+     - 2.5%, 12.6%
+   * - wire
+     - 387.3 mm
+     - 404.3 mm
+   * - coverage, lines and branches; mutants
+     - 96.1%, 95.8%; 100% and 100%
+     - 95.6%, 94.9%; 100% and 95% (19 of 20)
+
+Release 3.0's recipe stays in the tree (``C_PATCHES_3_0``), and ``make
+release-3.0-unchanged`` rebuilds it and compares its final DEF and netlist
+with the hashes of run 044's rebuild. Release 3.0's own record row was
+replaced by release 3.1's at the same level; commit 42fa247 holds it.
+
+Release 3.1 is built from commit ebd85bf. From a clean checkout of it,
+``make signoff-checks-compact`` and ``signoff run
+signoff/cancan_sde_1200_compact.toml --record`` gave SIGNOFF PASS (run 045)
+and wrote release 3.1's figures over release 3.0's row. The release run on
+the same build, run 046 (``--release``), gave SIGNOFF PASS with the lock check, the record check 18 of 18, the release flag set and nothing open, in 43 minutes at fourteen threads. The other five levels
+were not run again. Their sources, settings and configurations are
+unchanged since run 042, which signed off all six; the mutant script that
+ECO 1 and ECO 2 share gained two settings whose defaults keep its old
+behavior, and CI ran ECO 2's mutants with it (13 of 13 killed, the bad
+input failing). ``make signoff`` still runs all six. Release 3.1's open
+items are in the README, section Closed and open.
 
 Release 3.0
 -----------

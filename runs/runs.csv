@@ -51,3 +51,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 041-signoff-compact,signoff compact derivative alone (record not yet written),23.1,0,12.2,7,0,18270,45989
 042-signoff-all-six,signoff all six (the compact derivative recorded),23.1,0,12.2,7,0,18270,45989
 043-release-3.0,signoff compact derivative release,23.1,0,12.2,7,0,18270,45989
+044-reset-mend,release 3.0 rebuilt equal to its hashes; release 3.1's first layout (mended RTL) through routed ECO,22.5,0,12.5,8,0,18408,46093
+045-signoff-release-3.1,signoff release 3.1 from a clean checkout (recorded),20.9,0,11.9,8,0,18408,46093
+046-release-3.1,signoff release 3.1 (release flag; nothing open),20.9,0,11.9,8,0,18408,46093
