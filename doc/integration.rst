@@ -336,7 +336,9 @@ firmware should poll a register until it answers OKAY. In release 3.1 that
 takes four ``hclk`` edges (two in earlier releases), and the first access
 served after a reset of either domain has seven or eight more wait states,
 for the unlock request that goes ahead of it. An access that was under way
-when ``rst_n`` fell ends with ERROR even where its table write was made. The tables are not
+when ``rst_n`` fell ends with ERROR even where its table write was made,
+unless its OKAY cycle had begun by the first ``hclk`` edge after the fall
+(interface, Access outcomes). The tables are not
 cleared by any reset and are unknown after power-up, so they must be written
 before CTRL.enable is set. The interface gives the details (Cancan-SDE
 interface, sections Resets and Registers).

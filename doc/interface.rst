@@ -503,9 +503,12 @@ Access outcomes
    * - access that crosses when ``rst_n`` falls, or whose address phase is
        accepted at the first or second ``hclk`` edge after the fall (from
        release 3.1)
-     - ERROR. The core makes none of them after the fall, but one that it
-       had made before may stand: a write to UP, LO, BL or PR, or an LT row
-       write already under way. CTRL and LLRCFG are cleared by the reset.
+     - ERROR, unless its OKAY cycle begins at the first ``hclk`` edge after
+       the fall (the second when ``rst_n`` falls close to an edge, as under
+       Resets). Such an access was made before the fall and ends OKAY. The
+       core makes none of them after the fall, but one that it had made
+       before may stand: a write to UP, LO, BL or PR, or an LT row write
+       already under way. CTRL and LLRCFG are cleared by the reset.
    * - access whose address phase is accepted while ``hclk``'s domain is still
        leaving reset (at the first or second ``hclk`` edge after ``hresetn``
        rises; from the third it is served)
@@ -532,7 +535,9 @@ Resets
      - Empties the input register, the line buffers' state, the pipeline and
        the output skid, clears CTRL and the error bits, and starts discarding.
        ``in_tready`` and ``out_tvalid`` fall as soon as ``rst_n`` falls. Tables
-       keep their contents. An AHB access that is crossing ends with ERROR.
+       keep their contents. An AHB access that is crossing ends with ERROR,
+       unless the core's answer reached the slave before the reset did (see
+       Access outcomes).
    * - ``rst_n`` alone, from release 1.1
      - As above, and LLRCFG is cleared with CTRL. Software must write both
        again after a core reset, or the engine decodes at shift 0.

@@ -33,8 +33,10 @@ What changed for firmware and the top:
 - Address phases at the first four ``hclk`` edges after ``rst_n`` rises get
   ERROR (two before), and the first access served after a reset of either
   domain has seven or eight more wait states, for the unlock request.
-- An access that crosses when ``rst_n`` falls ends with ERROR, and one that
-  the slave takes before it sees the reset is never made by the core.
+- An access that crosses when ``rst_n`` falls ends with ERROR, unless its
+  OKAY cycle begins at the first ``hclk`` edge after the fall (interface,
+  Access outcomes), and one that the slave takes before it sees the reset
+  is never made by the core.
 - A core reset no longer clocks the likelihood SRAMs or the table words
   with a short pulse.
 
