@@ -46,7 +46,13 @@ foreach inst [$block getInsts] {
 }
 close $handle
 
-puts [exec python3 $spare_dir/sites.py $work/cells.txt $work/areas.txt $work/sites.txt --clusters $::spare_clusters]
+# SPARE_TIGHT_MARGIN, where set, widens the cover of tight registers in the
+# areas of the far reach by that many um.
+set site_options [list --clusters $::spare_clusters]
+if {[info exists ::env(SPARE_TIGHT_MARGIN)] && $::env(SPARE_TIGHT_MARGIN) != 0} {
+    lappend site_options --tight-margin $::env(SPARE_TIGHT_MARGIN)
+}
+puts [exec python3 $spare_dir/sites.py $work/cells.txt $work/areas.txt $work/sites.txt {*}$site_options]
 
 # Scan flops by clock
 # Each clock is followed from its port through the clock gates.

@@ -102,10 +102,12 @@ def main():
     parser.add_argument("--spread", type=float, default=2.0)
     parser.add_argument("--margin", type=float, default=1.5)
     parser.add_argument("--pitch", type=float, default=1.5)
+    parser.add_argument("--tight-margin", type=float, default=0.0)
     args = parser.parse_args()
 
     areas = read_areas(args.areas)
     cells = read_cells(args.cells)
+
     lattice = Lattice(areas, args.pitch, inset=2.5)
 
     # Cover at the reach less the margin that the cluster's own spread and
@@ -120,7 +122,15 @@ def main():
             for y in range(math.ceil(y0), math.floor(y1) + 1):
                 points.append((float(x), float(y), reach, name))
     bins = bins_of(points, lambda reach: reach - args.spread)
-    bins += bins_of(cells, lambda reach: reach - args.spread - args.margin)
+
+    # A tight register in an area of the far reach is covered by its own
+    # position alone, so the tree stage's moves count against it as well.
+    area_reach = {name: reach for name, *_, reach in areas}
+    cover_cells = cells
+    if args.tight_margin:
+        cover_cells = [(x, y, reach - args.tight_margin if reach < area_reach[area] else reach, area)
+                       for x, y, reach, area in cells]
+    bins += bins_of(cover_cells, lambda reach: reach - args.spread - args.margin)
     chosen = greedy_cover(lattice, bins)
     covering = len(chosen)
 
