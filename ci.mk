@@ -220,12 +220,14 @@ signoff-checks-eco2: spares-final spares-views
 	$(MAKE) --no-print-directory eco2-own-checks
 
 # The compact derivative: its sources equal release 2.2's with the reset
-# mend, the mend's own tests and mutants, release 3.0 rebuilt equal to its
-# hashes, its own checks, and its LEF against release 2.1's views.
+# mend and the held unlock request, their own tests and mutants, releases
+# 3.0 and 3.1 rebuilt equal to their hashes, its own checks, and its LEF
+# against release 2.1's views.
 signoff-checks-compact: compact-final compact-views spares-final spares-views
 	$(MAKE) --no-print-directory compact-sources-equal compact-sources-equal-bad
 	$(MAKE) --no-print-directory compact-reset-checks
 	$(MAKE) --no-print-directory release-3.0-unchanged release-3.0-unchanged-bad
+	$(MAKE) --no-print-directory release-3.1-unchanged release-3.1-unchanged-bad
 	$(MAKE) --no-print-directory compact-own-checks
 
 # The six groups of checks are recursive makes that share release 1.0's,
