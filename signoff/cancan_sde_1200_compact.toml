@@ -52,12 +52,12 @@ reason = "rst_n asserts the core reset synchronizer, and its copy on hclk, and i
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.u_ahb.req_write", "u_host.u_ahb.req_wdata", "u_host.u_ahb.req_addr", "u_host.u_ahb.req_unlock"]
-reason = "held stable while req is up; the core side takes them on the synchronized rising req"
+reason = "held stable while req is up and until the core can no longer copy them. The core copies them on its synchronized req, which falls within three clk edges (2.5 ns) of req. The slave changes them only while req is low, either after the core has answered or, where a reset of either side dropped req, at least two hclk edges (4 ns) after the drop. The slave's reset changes none of them, so a request that the core copies after req has fallen, an unlock included, is the one that the slave raised"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host.u_regs.ack_error", "u_host.u_regs.ack_rdata"]
-reason = "held stable while ack is up; the slave takes them on the synchronized rising ack"
+reason = "held stable while ack is up; the slave takes them on its synchronized ack. A core reset drops ack, and the core answers again, with new values, at the fourth clk edge after rst_n falls at the earliest (over 2.5 ns later). The slave ends an access OKAY only on values that it took by the first hclk edge after the fall (the second when the fall is close to an edge, about 2 ns after it), and ends a later one with ERROR, using none of them"
 
 [[crossing]]
 scheme = "other"
