@@ -2,6 +2,7 @@
 # Reset tests of release 3.1 in Poppy: each named run must end as expected
 # Usage: reset_tests.sh SOURCE_DIR WORK_DIR passed|failed TOP:TEST[:DEFINE]...
 # POPPY, SIM_THREADS, RTL_FILES (relative to SOURCE_DIR) and BENCH_MODELS come from the make include.
+# PERIOD_NS, where set, is the clk period that the bench applies (its own default otherwise).
 set -u
 source_dir=$1
 work_dir=$2
@@ -22,6 +23,7 @@ for run in "$@"; do
   [ "$top" = cancan_sde_probe_tb ] && extra=("$source_dir/tb/cancan_sde_probe_tb.sv")
   options=()
   [ -n "$define" ] && options=("-D$define")
+  [ -n "${PERIOD_NS:-}" ] && options+=("+period_ns=$PERIOD_NS")
   log=$work_dir/${top}_${test}${define:+_$define}.log
   (cd "$work_dir" && "$POPPY" sim --top "$top" --seed 1 --threads "$SIM_THREADS" --build-threads "$SIM_THREADS" \
     --timescale 1ns/1ps "+test=$test" "${options[@]}" "$source_dir/tb/cancan_sde_model.sv" \
