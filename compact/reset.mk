@@ -22,9 +22,10 @@ compact-reset-checks: compact-reset-tests compact-reset-before compact-reset-mut
 
 compact-reset-tests: $(C_SRC)/applied
 	@$(MAKE) --no-print-directory $(CURDIR)/build/sim/cells/asap7_R.v
-	rm -rf $(C_RESET_DIR)/tests
+	rm -rf $(C_RESET_DIR)/tests $(C_RESET_DIR)/tests_833
 	@$(call c_reset_tests,$(C_SRC),$(C_RESET_DIR)/tests,passed,$(C_RESET_PASS)) \
-	  && echo "compact-reset-tests: every reset test passes on the derivative's sources"
+	  && PERIOD_NS=0.833 $(call c_reset_tests,$(C_SRC),$(C_RESET_DIR)/tests_833,passed,$(C_UNLOCK_FAIL) $(C_UNLOCK_PASS)) \
+	  && echo "compact-reset-tests: every reset test passes on the derivative's sources, the unlock sweeps also at 833 ps"
 
 # Release 3.0's RTL with release 3.1's bench
 compact-reset-before: $(C_SRC)/applied
@@ -48,7 +49,8 @@ compact-reset-mutants: $(C_SRC)/applied
 # Release 3.2's test of the held unlock request. On release 3.1's RTL with
 # release 3.2's bench, the fabric reset run must fail on it at both lane
 # counts, while the core reset run, which sweeps rst_n over the same points,
-# passes. Each mutant of the held request must be killed.
+# passes, at the bench's own period and at the level's 833 ps. Each mutant
+# of the held request must be killed.
 C_UNLOCK_FAIL := cancan_sde_tb:fabricreset cancan_sde_probe_tb:fabricreset:PROBE_LANES=2
 C_UNLOCK_PASS := cancan_sde_tb:corereset cancan_sde_probe_tb:corereset:PROBE_LANES=2
 C_SRC_3_1 := $(C_DIR)/src_3_1
@@ -58,14 +60,16 @@ C_UNLOCK_MUTANTS ?= $(sort $(wildcard eco/mutants_unlock/*.patch))
 
 compact-unlock-before: $(C_SRC)/applied
 	@$(MAKE) --no-print-directory $(CURDIR)/build/sim/cells/asap7_R.v
-	rm -rf $(C_SRC_3_1) $(C_RESET_DIR)/before_3_1
+	rm -rf $(C_SRC_3_1) $(C_RESET_DIR)/before_3_1 $(C_RESET_DIR)/before_3_1_833
 	mkdir -p $(C_SRC_3_1)
 	cp -r rtl tb $(C_SRC_3_1)/
 	for patch in $(C_PATCHES_3_1); do patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(C_SRC_3_1) < $$patch > /dev/null || exit 1; done
 	cp $(C_SRC)/tb/cancan_sde_tb.sv $(C_SRC)/tb/cancan_sde_probe_tb.sv $(C_SRC_3_1)/tb/
 	@$(call c_reset_tests,$(C_SRC_3_1),$(C_RESET_DIR)/before_3_1,failed,$(C_UNLOCK_FAIL)) \
 	  && $(call c_reset_tests,$(C_SRC_3_1),$(C_RESET_DIR)/before_3_1,passed,$(C_UNLOCK_PASS)) \
-	  && echo "compact-unlock-before: the fabric reset run fails on release 3.1's RTL, as it must, and the core reset run passes"
+	  && PERIOD_NS=0.833 $(call c_reset_tests,$(C_SRC_3_1),$(C_RESET_DIR)/before_3_1_833,failed,$(C_UNLOCK_FAIL)) \
+	  && PERIOD_NS=0.833 $(call c_reset_tests,$(C_SRC_3_1),$(C_RESET_DIR)/before_3_1_833,passed,$(C_UNLOCK_PASS)) \
+	  && echo "compact-unlock-before: the fabric reset run fails on release 3.1's RTL at both periods, as it must, and the core reset run passes"
 
 compact-unlock-mutants: $(C_SRC)/applied
 	@test -n "$(C_UNLOCK_MUTANTS)" || { echo "no mutant patches in eco/mutants_unlock"; exit 1; }
