@@ -34,19 +34,19 @@ cancan_sde_1200,wire_length_um,352729
 cancan_sde_1200_compact,bench_latency_cycles,15
 cancan_sde_1200_compact,bench_ready_low_pct,58.6
 cancan_sde_1200_compact,bench_throughput_gcells,3.5997
-cancan_sde_1200_compact,cell_area_um2,6871.25
+cancan_sde_1200_compact,cell_area_um2,6850.62
 cancan_sde_1200_compact,core_area_um2,27096.9
 cancan_sde_1200_compact,die_area_um2,28108.8
 cancan_sde_1200_compact,excepted_endpoints,2480
 cancan_sde_1200_compact,exceptions,11
-cancan_sde_1200_compact,hold_slack_ns,0.01192
+cancan_sde_1200_compact,hold_slack_ns,0.01206
 cancan_sde_1200_compact,max_delays_ns,7.833
 cancan_sde_1200_compact,period_ns,0.833
-cancan_sde_1200_compact,power_mw,48.3877
-cancan_sde_1200_compact,setup_slack_ns,0.020859
-cancan_sde_1200_compact,synth_cells,39502
+cancan_sde_1200_compact,power_mw,48.3542
+cancan_sde_1200_compact,setup_slack_ns,0.025569
+cancan_sde_1200_compact,synth_cells,39510
 cancan_sde_1200_compact,timed_endpoints,39286
-cancan_sde_1200_compact,wire_length_um,404291
+cancan_sde_1200_compact,wire_length_um,396785
 cancan_sde_1200_eco2,bench_latency_cycles,15
 cancan_sde_1200_eco2,bench_ready_low_pct,58.6
 cancan_sde_1200_eco2,bench_throughput_gcells,3.5997
