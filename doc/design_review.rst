@@ -492,7 +492,8 @@ the asynchronous assertion of a reset reaches flops or clock gates that
 the reset does not clear, without a flop of their clock in between. Every
 release from 1.0 carries them. Release 3.1 mends them, and its review rows
 are numbered R1 onward. R4 is a fault of the first mend that was
-considered, a two-flop delay of the slave's reset view alone.
+considered, a two-flop delay of the slave's reset view alone. R5 is a fault
+of release 3.1's unlock request, which release 3.2 mends.
 
 .. list-table::
    :header-rows: 1
@@ -544,4 +545,15 @@ considered, a two-flop delay of the slave's reset view alone.
        slave sends ahead of the first access after each reset of either
        domain.
      - the ``corereset`` run (its ``resetwindow`` part, 156 short pulses); mutants ``no_lock`` and ``unlock_kept``
+   * - R5
+     - ``hresetn`` falls in the cycle after the slave raises the unlock
+       request. The slave's reset clears ``req_unlock`` with ``req``, but the
+       core copies the held bits on its synchronized ``req`` up to three
+       ``clk`` edges later, so it sees an ordinary write with the next
+       access's address and the previous access's data, and makes it.
+       LLRCFG or a table word then holds data that was never written to it.
+     - serious
+     - The slave's reset changes none of the held bits, so a dropped unlock
+       is still an unlock when the core copies it.
+     - the ``fabricreset`` run (its unlock sweep, 160 falls of ``hresetn`` across the first two cycles of the data phase and five ``clk`` phases, to LLRCFG and a LO word) and the ``corereset`` run (the same sweep on ``rst_n``); mutant ``unlock_reset_clear`` (``make compact-unlock-before``, ``make compact-unlock-mutants``)
 

@@ -806,6 +806,21 @@ Sign-off (run 045) gave setup +20.9 ps at SS and hold +11.9 ps at FF, and
 48.4 mW on the workload at TT, against release 3.0's +23.1 ps, +12.2 ps and
 48.1 mW.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with its unlock request held through the AHB
+slave's reset, laid out anew in the same slot. For the top it keeps
+release 3.1's outline, pins, straps, port budgets and firmware view, and
+its views come from ``make compact-views`` as before. Firmware sees one
+change: a write that ``hresetn`` drops while the unlock request ahead of it
+crosses is dropped or made as written, where release 3.1 could make it with
+the previous access's write data.
+
+Sign-off (run 048) gave setup +25.6 ps at SS and hold +12.1 ps at FF, and
+48.4 mW on the workload at TT. Skew at SS is 71.2 ps (60.6 ps in release
+3.1), within the specification's 80 ps.
+
 Not checked, and estimates
 --------------------------
 

@@ -577,8 +577,9 @@ as follows.
   that the slave made before it saw the reset is never made by the core.
 
 Releases 1.0 to 3.0 break three rules of this section at the instant a reset
-asserts, as the release notes describe (Cancan-SDE release notes, section
-Release 3.1).
+asserts, and release 3.1 breaks the rule under Access outcomes for an
+``hclk`` domain reset while an access crosses, as the release notes describe (Cancan-SDE release notes,
+sections Release 3.1 and Release 3.2).
 
 Scan
 ----

@@ -218,8 +218,9 @@ The rule behind all of this is that the asynchronous assertion of a reset
 reaches only the flops that this reset clears, and the clock gates in front
 of them. Anything else sees the reset through a flop of its own clock
 first. Releases 1.0 to 3.0 break the rule in three places, which release 3.1
-mends (release notes, section Release 3.1). The paragraphs below describe
-release 3.1.
+mends (release notes, section Release 3.1), and release 3.2 mends a fault of
+release 3.1's unlock request (section Release 3.2). The paragraphs below
+describe release 3.2.
 
 An AHB address phase can be accepted by the bus in the first cycle after
 ``hresetn`` rises, while the slave's synchronized reset is still asserted.
@@ -239,6 +240,17 @@ request with an error and makes none, until the slave sends an unlock
 request, which the slave does ahead of the first access after each reset
 of either domain. A request that the slave made before it saw the reset is
 thus refused by the core, or dropped by the slave, but never made.
+
+The unlock is an ordinary request with one more held bit, ``req_unlock``. It
+carries the address and write flag of the access that follows it, and the
+write data of the access before, none of which the core uses for an unlock.
+The slave's reset drops ``req`` at once, but the core copies the held bits
+on its synchronized ``req``, up to three ``clk`` edges (2.5 ns) later. The
+reset therefore changes none of the held bits, and the slave loads none of
+them again for at least two ``hclk`` edges (4 ns), so a request that the
+core copies after ``req`` has fallen is the one that the slave raised. A
+dropped unlock is then still an unlock, and a dropped access the access
+itself, which the core may or may not make.
 
 Two kinds of clock gate are not forced on during reset, because the flops behind
 them have no reset and must keep their contents: the gates of the

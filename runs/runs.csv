@@ -54,3 +54,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 044-reset-mend,release 3.0 rebuilt equal to its hashes; release 3.1's first layout (mended RTL) through routed ECO,22.5,0,12.5,8,0,18408,46093
 045-signoff-release-3.1,signoff release 3.1 from a clean checkout (recorded),20.9,0,11.9,8,0,18408,46093
 046-release-3.1,signoff release 3.1 (release flag; nothing open),20.9,0,11.9,8,0,18408,46093
+047-unlock-hold,release 3.2's first layout (held unlock bit) through routed ECO; routed spare check failed (one flop 15.0 to 16.4 um from its spares),21.4,0,11.9,9,0,18380,45706
+047-unlock-hold,release 3.2's second layout (tight registers' spare cover 3 um wider) through routed ECO; release 3.1 rebuilt equal to its hashes,25.0,0,12.4,5,0,18387,45775
+048-signoff-release-3.2,signoff release 3.2 from a clean checkout (recorded),25.6,0,12.1,5,0,18387,45775
