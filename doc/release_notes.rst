@@ -8,9 +8,100 @@ functional ECO. Release 2.0 is the 1.2 GHz grade (833 ps) in release 1.0's
 outline, release 2.1 its production base with spare cells, and release 2.2
 a metal-only ECO on that base. Release 3.0 is the compact derivative of the
 grade: release 2.2's function in a lower slot of 400.41 x 70.20 um, built as
-the level ``cancan_sde_1200_compact``, and release 3.1 is that derivative
-with its reset crossings mended, laid out anew at the same level. The README
+the level ``cancan_sde_1200_compact``. Release 3.1 is that derivative with
+its reset crossings mended, and release 3.2 mends a fault of release 3.1's
+unlock request, each laid out anew at the same level. The README
 (Cancan-SDE) gives the newest figures and the commands.
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with its unlock request held through the AHB
+slave's reset (design review, row R5). Its sources are release 3.1's with
+``eco/unlock_hold_rtl.patch`` and then ``eco/unlock_hold_tb.patch``
+applied, and ``make compact-sources-equal`` compares them with release
+2.2's and the four patches of releases 3.1 and 3.2. The mend takes the
+slave's reset term off ``req_unlock``, so the reset drops ``req`` and
+changes none of the held bits, at both lane counts. The level, limits,
+configuration, floorplan, pins, grid and flow are release 3.1's, with one
+change to the spare cover (below). It was laid out anew from synthesis,
+since the mend changes a register's logic. No ECO or metal-change script on
+release 3.1's database was needed or written.
+
+What changed for firmware and the top: a write that ``hresetn`` drops while
+the unlock request ahead of it crosses is now dropped, or made as written.
+Release 3.1 keeps the fault, since it is frozen at its hashes: when
+``hresetn`` falls in the ``hclk`` cycle after the slave raises the unlock
+request, and the core copies the request after the slave's next edge, the
+core makes a write with that access's address and the previous access's
+write data. LLRCFG or a table word then holds data that was never written
+to it, and nothing reports it (``make compact-unlock-before`` shows it on
+release 3.1's RTL). Release 3.1's other behaviour, and what it mended in
+release 3.0, is unchanged.
+
+Spare cover: in release 3.2's first layout the tree stage moved a tight
+register of the hub's band 6.2 um, beyond the 15 um reach of its spares,
+and the routed spare check failed (run 047). From release 3.2 the cover of
+tight registers in the bands takes 3 um more (``SPARE_TIGHT_MARGIN``), with
+88 clusters as before. Releases 3.0 and 3.1 rebuild with none and stay
+equal to their hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.1 (run 045)
+     - release 3.2 (run 048)
+   * - setup at SS, hold at FF (sign-off)
+     - +20.9 ps, +11.9 ps
+     - +25.6 ps, +12.1 ps
+   * - shift mode, setup and hold
+     - +2,439.5 ps, +12.5 ps
+     - +2,453.9 ps, +12.4 ps
+   * - stall and broadcast slack at SS (``run_q``, lane priors, tables, LLRCFG copies); least hold at FF
+     - +132.1, +65.4, +195.5, +205.3 ps; +12.4 ps
+     - +147.9, +70.9, +147.9, +151.6 ps; +14.8 ps
+   * - skew at SS, late and early; at FF
+     - 60.6, 47.5 ps; 36.7 ps
+     - 71.2, 52.8 ps; 43.2 ps
+   * - static drop, VDD and VSS; power (TT, workload)
+     - 0.51%, 0.51%; 48.4 mW
+     - 0.52%, 0.51%; 48.4 mW
+   * - cells synthesized; after routing; taps
+     - 39,502; 46,093; 3,198
+     - 39,510; 45,775; 3,198
+   * - SLVT, LVT share
+     - 2.5%, 12.6%
+     - 2.3%, 11.7%
+   * - wire
+     - 404.3 mm
+     - 396.8 mm
+   * - global routing, edges one track over the held-back capacity
+     - 8
+     - 5
+   * - coverage, lines and branches; mutants
+     - 95.6%, 94.9%; 100% and 95% (19 of 20)
+     - 96.1%, 95.3%; 100% and 95% (19 of 20)
+
+Release 3.1's recipe stays in the tree (``C_PATCHES_3_1``), and ``make
+release-3.1-unchanged`` rebuilds it and compares its final DEF and netlist
+with the hashes of run 045's build, which run 046 released. Release 3.1's
+own record row was replaced by release 3.2's at the same level; commit
+1df6714 holds it.
+
+Release 3.2 is built from commit 00a1d7b. From a clean checkout of it,
+``make signoff-checks-compact`` and ``signoff run
+signoff/cancan_sde_1200_compact.toml --record`` gave SIGNOFF PASS (run 048)
+and wrote release 3.2's figures over release 3.1's row. The release run on
+the same build, run 049 (``--release``), gave SIGNOFF PASS with the lock
+check, the record check 18 of 18, the release flag set and nothing open, in
+52 minutes at fourteen threads. The commits after 00a1d7b change only the
+period of two reset checks (and the script's option for it), documents and
+run records.
+The other five levels were not run again; their sources, settings and
+configurations are unchanged since run 042, which signed off all six, and
+the spare cover's new option is unset for them. Release 3.2's open items are
+in the README, section Closed and open.
 
 Release 3.1
 -----------
@@ -183,7 +274,35 @@ with the record check 18 of 18 and nothing open. The views come from
 ``make compact-views-check``, ``make compact-lef-check`` and
 ``make compact-lef-pins``.
 
-Release 3.0's open items are in the README, section Closed and open.
+Closed: the derivative built from release 2.2's sources in the fixed slot,
+with its own limits, goal, configuration, record and views; the region table
+and drop estimate before the first run; three floorplans judged at global
+routing (run 040); the review rows C1 to C6 with their covering runs; every
+own check with its bad input; six levels signed off in one clean-checkout
+run (run 042).
+
+Open, and known weaknesses:
+
+- The host's registers and read multiplexer do not sit in a widened west
+  column, as the plan first proposed: that floorplan stopped at global
+  routing on the tables' 1,024 broadcast bits (run 040). They sit in the hub,
+  placed freely between the band under the line buffers and its widened east
+  channel, and the west column is 6 um wide.
+- Global routing left 7 gcell edges one track over the capacity it keeps
+  after holding back a fifth to a quarter of each layer, all at lane 1's lo
+  SRAM pin edge and none in the host's area, with free tracks under each.
+  Detailed routing went ahead and finished with no violation.
+- The drop was read by sign-off on the routed layout only. On a placed
+  database there is only the estimate from release 2.1's drop map.
+- The clk chains of the derivative end by the west edge through a setting
+  in the shared restitch script, because the flow times their last link to
+  ``scan_out`` at the func port budget. Releases 1.0, 2.0 and 2.1 leave it
+  unset and rebuild equal to their release hashes (run 042).
+- Synthesis gives 374 cells more than the grade, most of them in the input
+  stage, which was not traced cell by cell.
+- The spare clusters that take ``hclk`` flops (2, with 4 flops) rely on the
+  AHB slave's region; without it, five of sixteen trial placements had none.
+- Earlier releases' open items stand (typical-only SRAM views among them).
 
 Release 2.2
 -----------

@@ -57,3 +57,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 047-unlock-hold,release 3.2's first layout (held unlock bit) through routed ECO; routed spare check failed (one flop 15.0 to 16.4 um from its spares),21.4,0,11.9,9,0,18380,45706
 047-unlock-hold,release 3.2's second layout (tight registers' spare cover 3 um wider) through routed ECO; release 3.1 rebuilt equal to its hashes,25.0,0,12.4,5,0,18387,45775
 048-signoff-release-3.2,signoff release 3.2 from a clean checkout (recorded),25.6,0,12.1,5,0,18387,45775
+049-release-3.2,signoff release 3.2 (release flag; nothing open),25.6,0,12.1,5,0,18387,45775

@@ -9,45 +9,46 @@ an AHB-Lite slave on a 500 MHz fabric clock. Release 1.0 runs at 1.0625 GHz
 (941 ps) and the 1.2 GHz grade of releases 2.x at 833 ps. Release 3.0 is the
 grade's compact derivative: release 2.2's function in a lower slot of
 400.41 x 70.20 um (level `cancan_sde_1200_compact`). Release 3.1 is that
-derivative with its reset crossings mended, laid out anew.
+derivative with its reset crossings mended, and release 3.2 mends a fault of
+3.1's unlock request. Each was laid out anew at the same level.
 
-<img src="runs/cancan_sde_1200_compact.png" width="480" alt="release 3.1, routed">
+<img src="runs/cancan_sde_1200_compact.png" width="480" alt="release 3.2, routed">
 
-The picture is the routed layout of release 3.1 (run 045): the nine SRAMs
+The picture is the routed layout of release 3.2 (run 048): the nine SRAMs
 along the north edge of the lower slot, the hub with its widened east channel
 between the line buffers and lane 1.
 
 ## Targets and results
 
-Release 3.1 is signed off. From a clean checkout of ebd85bf,
+Release 3.2 is signed off. From a clean checkout of 00a1d7b,
 `make signoff-checks-compact` (every own check of the derivative, the reset
-tests and mutants, release 3.0 rebuilt equal to its hashes) and sign-off of
-`cancan_sde_1200_compact` with `--record` gave SIGNOFF PASS (run 045), and
-the release run on that build (run 046) passed with nothing open. The other
-five levels were last signed off together in run 042, and their sources,
-settings and configurations have not changed since; `make signoff` runs all
-six. The slot of 400.41 x 70.20 um replaces the specification's
+tests and mutants, releases 3.0 and 3.1 rebuilt equal to their hashes) and
+sign-off of `cancan_sde_1200_compact` with `--record` gave SIGNOFF PASS
+(run 048), and the release run on that build (run 049) passed with nothing
+open. The other five levels were last signed off together in run 042, and
+their sources, settings and configurations have not changed since; `make
+signoff` runs all six. The slot of 400.41 x 70.20 um replaces the specification's
 5:1 outline for this level alone (plan, section Compact derivative). Figures
 through the SRAMs rest on their typical-only views and are estimates. The
 [release notes](doc/release_notes.rst) give each release's details, the older
-columns and the ECO change rows.
+columns, the ECO change rows and release 3.0's closed and open items.
 
-| target | specification | release 2.2 | release 3.1 |
+| target | specification | release 2.2 | release 3.2 |
 |---|---|---|---|
-| clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | setup +20.4 ps at SS, hold +11.9 ps at FF, func; shift +2,451.3 / +11.9 ps | 833 ps, the same corner: setup +20.9 ps at SS, hold +11.9 ps at FF (sign-off); shift +2,439.5 / +12.5 ps (`make compact-timing`) |
-| fabric clock | 2 ns, asynchronous | crossings check passes | crossings check passes; the slave reads the core reset through a two-flop synchronizer |
+| clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | setup +20.4 ps at SS, hold +11.9 ps at FF, func; shift +2,451.3 / +11.9 ps | 833 ps, the same corner: setup +25.6 ps at SS, hold +12.1 ps at FF (sign-off); shift +2,453.9 / +12.4 ps (`make compact-timing`) |
+| fabric clock | 2 ns, asynchronous | crossings check passes | crossings check passes; the slave reads the core reset through a two-flop synchronizer, and its reset leaves the held request bits alone |
 | throughput (workload, 12 wordlines) | at least 3.598 Gcell/s | 3.5997 | 3.5997 |
 | latency, above beat to LLRs | at most 18 cycles | 15 | 15 |
 | ready low in a bit-exact stall run | at least 30% of cycles | 58.6%, no cell lost or repeated | 58.6% (bench); the own stall run 58.6%, no cell lost or repeated |
-| stall and broadcast slack, no multicycle path | at least 0 | `run_q` +153.6 ps, lane priors +77.3 ps, LLRCFG copies +180.4 ps at SS; hold +12.9 ps at FF at the least | `run_q` +132.1 ps, lane priors +65.4 ps, tables +195.5 ps, LLRCFG copies +205.3 ps at SS; hold +12.4 ps at FF at the least (`make compact-stall-slack`) |
-| skew in the core domain | at most 80 ps | 74.5 ps late, 59.9 ps early at SS; 45.8 ps at FF | 60.6 ps late, 47.5 ps early at SS; 36.7 ps at FF (`make compact-skew`) |
-| static IR drop, SRAMs at 2.3 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.647%, VSS 0.799% (5.59 mV) at 47.6 mW | VDD 0.51%, VSS 0.51% (3.58 mV) at 48.4 mW |
-| SLVT share | at most 32% of cells | 3.2% (1,452 of 45,139), LVT 15.0% | 2.5% (1,172 of 46,093), LVT 12.6% (`make compact-vt-share`) |
+| stall and broadcast slack, no multicycle path | at least 0 | `run_q` +153.6 ps, lane priors +77.3 ps, LLRCFG copies +180.4 ps at SS; hold +12.9 ps at FF at the least | `run_q` +147.9 ps, lane priors +70.9 ps, tables +147.9 ps, LLRCFG copies +151.6 ps at SS; hold +14.8 ps at FF at the least (`make compact-stall-slack`) |
+| skew in the core domain | at most 80 ps | 74.5 ps late, 59.9 ps early at SS; 45.8 ps at FF | 71.2 ps late, 52.8 ps early at SS; 43.2 ps at FF (`make compact-skew`) |
+| static IR drop, SRAMs at 2.3 mW | at most 3% per rail (the block takes 1.5%) | VDD 0.647%, VSS 0.799% (5.59 mV) at 47.6 mW | VDD 0.52%, VSS 0.51% (3.63 mV) at 48.4 mW |
+| SLVT share | at most 32% of cells | 3.2% (1,452 of 45,139), LVT 15.0% | 2.3% (1,074 of 45,775), LVT 11.7% (`make compact-vt-share`) |
 | signal layers | M1 to M7, M8 and M9 power | as specified; LEF pins equal release 2.1's | as specified; north and south pins at release 2.1's x, layer and size, west pins in its order, supply pins at its x (`make compact-lef-pins`) |
-| outline | release 1.0's die at most, 32,760 um2 (5:1 at 54% from the first synthesis) | 400.41 x 81.81 um die (release 1.0's) with release 2.1's core, pins and base layers, frozen by the ECO's sign-off | 400.41 x 70.20 um die, 28,109 um2 (its own goal at most 28,110), 398.25 x 68.04 um core, 67.6% utilization; no region denser than release 2.1's densest (`make compact-region-check`) |
-| cells | about 50,000 with LANES 2 to 3 | 45,139 cells and 3,521 taps, 10 of the 1,496 spares in use | 46,093 cells, 1,496 of them spares in 88 clusters, and 3,198 taps after routing (39,502 synthesized) |
+| outline | release 1.0's die at most, 32,760 um2 (5:1 at 54% from the first synthesis) | 400.41 x 81.81 um die (release 1.0's) with release 2.1's core, pins and base layers, frozen by the ECO's sign-off | 400.41 x 70.20 um die, 28,109 um2 (its own goal at most 28,110), 398.25 x 68.04 um core, 67.5% utilization; no region denser than release 2.1's densest (`make compact-region-check`) |
+| cells | about 50,000 with LANES 2 to 3 | 45,139 cells and 3,521 taps, 10 of the 1,496 spares in use | 45,775 cells, 1,496 of them spares in 88 clusters, and 3,198 taps after routing (39,510 synthesized) |
 | DRC and LVS | as sign-off judges ASAP7 | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.1% lines, 95.8% branches; 100% and 100%; own mutants of the flag 13 of 13, of the LLR logic 10 of 10 | 95.6% lines, 94.9% branches; 100% and 95% (19 of 20); own mutants of the flag 13 of 13, of the reset mend 11 of 11 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 96.1% lines, 95.8% branches; 100% and 100%; own mutants of the flag 13 of 13, of the LLR logic 10 of 10 | 96.1% lines, 95.3% branches; 100% and 95% (19 of 20); own mutants of the flag 13 of 13, of the reset mend 11 of 11, of the held unlock bit 1 of 1 |
 
 ## Use
 
@@ -59,7 +60,7 @@ each release in the release notes.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command (run by `.ci/run`), on the design in development, the compact derivative: the patched sources first, then two parts side by side with their logs in `build/`: the derivative's sources checked equal to release 2.2's with the reset mend (with the bad input that applies the LLR patch twice), sign-off's bench, coverage and mutants on them with the own mutants of the discard flag and their bad input, and the reset checks below; and the derivative's flow through placement with sign-off's early check, the floorplan check in the slot's mode, equivalence of the placed netlist, the stall-slack and spare checks, each with its bad inputs. Releases 1.0 to 2.2 are guarded by their record checks in `make signoff`; their own CI parts (`make test-bench`, `test-bench-eco1`, `test-flow`, `test-bench-grade`, `test-flow-grade`, `test-bench-spares`, `test-flow-spares`, `test-bench-eco2`) can still be run alone |
+| `make test` | the test command (run by `.ci/run`), on the design in development, the compact derivative: the patched sources first, then two parts side by side with their logs in `build/`: the derivative's sources checked equal to release 2.2's with the reset mend and the held unlock request (with the bad input that applies the LLR patch twice), sign-off's bench, coverage and mutants on them with the own mutants of the discard flag and their bad input, and the reset checks below; and the derivative's flow through placement with sign-off's early check, the floorplan check in the slot's mode, equivalence of the placed netlist, the stall-slack and spare checks, each with its bad inputs. Releases 1.0 to 2.2 are guarded by their record checks in `make signoff`; their own CI parts (`make test-bench`, `test-bench-eco1`, `test-flow`, `test-bench-grade`, `test-flow-grade`, `test-bench-spares`, `test-flow-spares`, `test-bench-eco2`) can still be run alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow stage by stage, under `build/flow` |
 | `make views`, `make views-check`, `make lef-check` | hand-off views and their checks (see below) |
 | `make stall-slack`, `make stall-slack-final`, `make skew`, `make timing` | slack of the stall and broadcast nets (placed, routed), skew in the core domain, timing by mode and corner |
@@ -70,10 +71,10 @@ each release in the release notes.
 | `make eco2-sources`, `make eco2-synth`, `make eco2-flop-arrivals`, `make eco2`, `make eco2-final` | ECO 2 (the discard flag): the patched copy of the RTL and bench under `build/g1200e/src`, its synthesis, the base's spare flops' clock arrivals at SS, TT and FF, the metal-only ECO on release 2.1's final database from `eco/discard_flag.list`, and its final netlist, parasitics and GDS (under `build/g1200e`) |
 | `make eco2-views`, `make eco2-own-checks`, `make eco2-mutants` | the views of release 2.2, every own check of the ECO with its bad input (`eco/eco2_checks.mk`), and the mutants of the flag's logic (`make eco2-mutants-bad` shows the check failing on an equivalent change) |
 | `make release-2.1-unchanged` | release 2.1's final DEF and netlist against the release build's hashes, which ECO 2 starts from (`release-2.1-unchanged-bad` must fail) |
-| `make compact-sources`, `make compact-synth`, `make compact-place` ... `make compact-final` | the compact derivative (release 3.1): release 2.2's sources with the reset mend under `build/g1200c/src`, their synthesis and the flow stage by stage in the slot (`compact/`, under `build/g1200c`) |
-| `make compact-reset-checks` | release 3.1's reset tests in the simulator (the main bench and its probe wrapper, three and two lanes), the same tests failing on release 3.0's RTL, and the 11 mutants of the mend (`compact/reset.mk`) |
-| `make release-3.0-unchanged` | release 3.0 rebuilt from its own recipe, its final DEF and netlist against the hashes of run 044 (`release-3.0-unchanged-bad` must fail) |
-| `make compact-views`, `make compact-own-checks`, `make compact-region-table` | the views of release 3.1, every own check of the derivative with its bad input (`compact/checks.mk`, `compact/regions.mk`), and the region table of release 2.1 against the slot with the drop estimate |
+| `make compact-sources`, `make compact-synth`, `make compact-place` ... `make compact-final` | the compact derivative (release 3.2): release 2.2's sources with the reset mend and the held unlock request under `build/g1200c/src`, their synthesis and the flow stage by stage in the slot (`compact/`, under `build/g1200c`) |
+| `make compact-reset-checks` | the reset tests in the simulator (the main bench and its probe wrapper, three and two lanes, the unlock sweeps also at 833 ps), release 3.1's tests failing on release 3.0's RTL, the unlock sweep failing on release 3.1's RTL, and the mutants of both mends, 11 and 1 (`compact/reset.mk`); `make compact-unlock-equivalent` shows the two changes of the held bit that no port can see surviving |
+| `make release-3.0-unchanged`, `make release-3.1-unchanged` | releases 3.0 and 3.1 rebuilt from their own recipes, their final DEF and netlist against the hashes of run 044 and of run 045's build (each with a `-bad` target that must fail) |
+| `make compact-views`, `make compact-own-checks`, `make compact-region-table` | the views of release 3.2, every own check of the derivative with its bad input (`compact/checks.mk`, `compact/regions.mk`), and the region table of release 2.1 against the slot with the drop estimate |
 | `make signoff` | every stage to GDS and views for release 1.0, ECO 1 on its database, the 1.2 GHz grade, its production base, ECO 2 on the base and the compact derivative, the own checks of what sign-off does not measure with their bad inputs (release 1.0's, 2.0's and 2.1's final DEF and netlist against their release builds' hashes among them), then the whole sign-off of all six configurations (`signoff/cancan_sde.toml`, `signoff/cancan_sde_eco1.toml`, `signoff/cancan_sde_1200.toml`, `signoff/cancan_sde_1200_spares.toml`, `signoff/cancan_sde_1200_eco2.toml`, `signoff/cancan_sde_1200_compact.toml`); `SIGNOFF_ARGS`, `SIGNOFF_ECO1_ARGS`, `SIGNOFF_1200_ARGS`, `SIGNOFF_SPARES_ARGS`, `SIGNOFF_ECO2_ARGS` and `SIGNOFF_COMPACT_ARGS` (`--record`, `--release`) are passed on. The six groups of own checks run one after the other even under `make -j`, since they share stages; the six sign-off runs go three at a time at five threads each (`SIGNOFF_SIDE_BY_SIDE`, `SIGNOFF_CORES`), a run starting when one ends, and the peak of the memory in use is reported |
 
 `build/` is a scratch folder; each stage reruns only when the content of its
@@ -125,6 +126,46 @@ Open, and known weaknesses:
 - The top must keep its own bound on `rst_n` and `hresetn`, since the
   Liberty setup arcs of those ports count the clock latency.
 
+### Release 3.2
+
+Closed: the fault of release 3.1's unlock request (design review, row R5),
+in a patch to the RTL with its sweeps in a bench change of their own; the
+fabric sweep seen failing on release 3.1's RTL at both lane counts and at
+941 and 833 ps, and the mutant that puts the reset term back killed; the
+crossing reasons of the held request and of the answer made true of every
+register they cover; a new layout at the same level and limits, signed off
+with its record (runs 048 and 049); release 3.1 rebuilt equal to its hashes.
+No ECO or metal-change script on release 3.1's database was needed, so none
+was written and none stays in the tree for it.
+
+Open, and known weaknesses:
+
+- In every case of both sweeps the write waited behind the unlock and was
+  not made, so the check that the written value stands is in place but was
+  never reached.
+- Two changes of the held bit survive the sweeps, since no access at the
+  ports can differ (the reasons head each patch in
+  `eco/mutants_unlock_equivalent`). Nothing shows them but a probe inside
+  the design.
+- Sign-off's mutant check keeps its one control survivor: the core-reset
+  test of the ISSUE state stuck at 0 (run 048), as in release 3.1.
+- From release 3.2 the spare cover of tight registers in the bands takes
+  3 um more, because the tree stage moved a flop of lane 2's prior transport
+  beyond the 15 um reach in the first layout (run 047). Moves of up to
+  7.6 um were seen against the 6.5 um that the cover now allows, so the
+  routed spare check, not the cover, holds the reach. Its least slack is
+  1.4 um.
+- Skew at SS is 71.2 ps against 80 ps (60.6 ps in release 3.1).
+- Global routing left 5 gcell edges one track over the capacity it keeps,
+  with free tracks under each; detailed routing ended with no violation.
+- The own reset checks run release 3.1's reset tests at the bench's default
+  941 ps, and only the unlock sweeps at 833 ps as well. Sign-off's bench
+  runs the main bench's runs at 833 ps.
+- Release 3.1's items below stand for release 3.2, its count of global
+  routing edges aside.
+- No limit was found to misstate the requirements, and no `tool:` row was
+  needed or is open.
+
 ### Release 3.1
 
 Closed: the three reset faults of releases 1.0 to 3.0 (design review, rows
@@ -160,39 +201,5 @@ Open, and known weaknesses:
 - Global routing left 8 gcell edges one track over the capacity it keeps
   (7 in release 3.0), with free tracks under each; detailed routing ended
   with no violation.
-- Release 3.0's items below stand for release 3.1, which keeps its
-  floorplan.
-
-### Release 3.0
-
-Closed: the derivative built from release 2.2's sources in the fixed slot,
-with its own limits, goal, configuration, record and views; the region table
-and drop estimate before the first run; three floorplans judged at global
-routing (run 040); the review rows C1 to C6 with their covering runs; every
-own check with its bad input; six levels signed off in one clean-checkout
-run (run 042).
-
-Open, and known weaknesses:
-
-- The host's registers and read multiplexer do not sit in a widened west
-  column, as the plan first proposed: that floorplan stopped at global
-  routing on the tables' 1,024 broadcast bits (run 040). They sit in the hub,
-  placed freely between the band under the line buffers and its widened east
-  channel, and the west column is 6 um wide.
-- Global routing left 7 gcell edges one track over the capacity it keeps
-  after holding back a fifth to a quarter of each layer, all at lane 1's lo
-  SRAM pin edge and none in the host's area, with free tracks under each.
-  Detailed routing went ahead and finished with no violation.
-- The drop was read by sign-off on the routed layout only. On a placed
-  database there is only the estimate from release 2.1's drop map.
-- The clk chains of the derivative end by the west edge through a setting
-  in the shared restitch script, because the flow times their last link to
-  `scan_out` at the func port budget. Releases 1.0, 2.0 and 2.1 leave it
-  unset and rebuild equal to their release hashes (run 042).
-- Synthesis gives 374 cells more than the grade, most of them in the input
-  stage, which was not traced cell by cell.
-- The spare clusters that take `hclk` flops (2, with 4 flops) rely on the
-  AHB slave's region; without it, five of sixteen trial placements had none.
-- Earlier releases' open items stand (typical-only SRAM views among them).
-- No limit was found to misstate the requirements, and no `tool:` row was
-  needed.
+- Release 3.0's items (release notes, section Release 3.0) stand for
+  release 3.1, which keeps its floorplan.
