@@ -578,8 +578,8 @@ as follows.
 
 Releases 1.0 to 3.0 break three rules of this section at the instant a reset
 asserts, and release 3.1 breaks the rule under Access outcomes for an
-``hclk`` domain reset while an access crosses, as the release notes describe (Cancan-SDE release notes,
-sections Release 3.1 and Release 3.2).
+``hclk`` domain reset while an access crosses, as the release notes
+describe (Cancan-SDE release notes, sections Release 3.1 and Release 3.2).
 
 Scan
 ----

@@ -36,7 +36,7 @@ request, and the core copies the request after the slave's next edge, the
 core makes a write with that access's address and the previous access's
 write data. LLRCFG or a table word then holds data that was never written
 to it, and nothing reports it (``make compact-unlock-before`` shows it on
-release 3.1's RTL). Release 3.1's other behaviour, and what it mended in
+release 3.1's RTL). Release 3.1's other behavior, and what it mended in
 release 3.0, is unchanged.
 
 Spare cover: in release 3.2's first layout the tree stage moved a tight
